@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who worked from the requirements and the plan alone. Each finding below
+comes with the case that showed it. The plan and the specification carry every
+fix. A second reading of the plan later found the cases R10 to R13, which are
+handled the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The input and write-data registers delay each write by two cycles, so
+       the write no longer uses bank ``t``. At ``H = 32`` the backward stream
+       read word 28 from bank 4 in the cycle that the write put word 60 there,
+       every fourth cycle. One more register made F and W clash every cycle.
+     - high
+     - The ring is addressed by the write cycle at the macro pins, and every
+       stream's offset counts its registers to the pins: F and B at
+       ``w_0 + H + 26``, D at ``w_0 + 2H + 44``. The latency table was derived
+       again, giving the first word at ``2H + 56``.
+     - RTL assertion in the ring (no bank takes two accesses in a cycle),
+       exercised by the bench's workload (``H = 512``) and short-head
+       (``H = 32``) runs at minimum spacing; ``first_word_overhead`` in every
+       run
+   * - R2
+     - Grant starts were compared with a dsp-cycle timestamp that the MAC
+       cannot see and that restarts on a dsp reset alone. A MAC three cycles
+       off lost three words of every burst, and after a dsp reset every grant
+       read as already past.
+     - high
+     - The equalizer marks the first word of a burst, and grants carry length
+       and identifiers only. Matching by burst number (R10) replaced matching
+       in plain order.
+     - Bench runs ``grants`` (queued grants, a burst with no grant) and
+       ``reset_dsp`` (dsp reset alone, then normal traffic)
+   * - R3
+     - With ``H = 512`` in flight, software disabled the block, wrote
+       ``H = 32`` and enabled it again. The next burst's F and B streams landed
+       on the first burst's banks, and its D stream overlapped. A cfg reset
+       that returned ``H`` to its default did the same.
+     - high
+     - The dsp side keeps a working copy of enable and head length, loaded
+       only at idle. ``STATUS.change_pending`` shows a waiting change, and
+       bursts marked meanwhile are dropped and counted.
+     - Bench runs ``reset_cfg`` (head-length change and cfg reset with bursts
+       in flight, bursts intact)
+   * - R4
+     - The dsp reset held the divider, so cfg_clk stopped. An AXI4-Lite read
+       issued before a long dsp reset could not finish until it ended, and
+       software could not disable the block during the reset.
+     - medium
+     - The divider never stops (R11). dsp-side status reads return reset
+       values during a dsp reset.
+     - Bench run ``reset_dsp`` (register access during and right after a dsp
+       reset)
+   * - R5
+     - A dsp reset in mid-burst left the East stream without TLAST, so
+       carrier recovery joined stale words to the next burst.
+     - medium
+     - ``m_axis_tuser[24]`` marks the first word of every burst.
+     - Bench run ``reset_dsp`` (flag on the burst after a cut one)
+   * - R6
+     - As a balanced leaf of the dsp tree the divider's clock arrives at about
+       300 ps. Its clock-to-output (71 ps), the cfg mux (39 ps) and a two-level
+       cfg tree (85 ps) take cfg_clk to about 495 ps, past its 420 ps target.
+     - high
+     - The divider is clocked from the trunk right after the dsp clock mux,
+       as an early tap outside the balanced sinks.
+     - Clock-tree run, not built yet: insertion and skew per domain, hold on
+       the register-port paths at the fast corner
+   * - R7
+     - The keep-out was tied to the core's centre line. At 200 x 154 um it
+       started 1.2 um above the macro row, inside the row's halo and across
+       the read-network strip, and at ``N_ENGINES = 2`` it overlapped two
+       SRAMs.
+     - high
+     - The keep-out's lower edge is 20 um above the top of the macro row,
+       centred in x. The core width follows the macro row and the height the
+       area.
+     - Floorplan check in CI (keep-out place and clearance, no cells or
+       M1 to M4 shapes inside)
+   * - R8
+     - 5,500 um2 for 51,000 cells is 0.108 um2 a cell, below what the library
+       allows once flops become 0.36 um2 scan flops, so the planned core
+       started at 56% to 60%.
+     - medium
+     - The core is sized from the scan-inserted netlist at 54%.
+     - Floorplan run, utilization from the floorplan check
+   * - R9
+     - ``N_ENGINES`` was to be set from the synthesized count, but hold, tree
+       and repair buffers add 3,000 to 7,000 cells.
+     - medium
+     - ``N_ENGINES`` is set from the placed count of the first placement with
+       scan flops, and checked after the clock tree and hold repair.
+     - First placement run (cell counts in the runs table); the routed run,
+       not built yet
+   * - R10
+     - Grants A, B and C were sent, but A's transmitter stayed silent. Burst B
+       took grant A, with A's length and identifiers, burst C took grant B,
+       and nothing realigned them. A grant that arrived just after its burst
+       was dropped, or a reset that flushed grants of bursts still to come,
+       caused the same slip.
+     - high
+     - The descriptor and ``s_axis_tuser`` carry a 4-bit burst number. A
+       marked burst removes grants with earlier numbers and takes the equal
+       one, or is dropped and leaves later grants in place. A grant at or
+       before the last marked burst's number is removed as stale.
+     - Bench run ``grants`` (silent transmitter, stale grants)
+   * - R11
+     - With the divider held by the joint reset, ``cfg_rst_n`` falling 50 ps
+       after a cfg_clk edge sent a 50 ps pulse on ``cfg_clk_out`` to the hub.
+       Using the synchronized resets instead, the cfg synchronizer needed
+       cfg_clk to release while cfg_clk was held, and the register port
+       stayed dead.
+     - high
+     - The joint reset is synchronized into dsp_clk by free-running flops,
+       and its rising edge clears the divider once through its D input. The
+       divider never stops.
+     - Bench runs ``reset_min`` (resets alone and together at minimum
+       length) and ``reset_dsp``
+   * - R12
+     - The cfg synchronizer's output fell just before a cfg_clk edge and
+       reached the register flops inside their setup window. Bit 6 of ``H``
+       cleared while bit 7 and the enable kept their values, and the idle dsp
+       side loaded ``H = 0`` with the block enabled.
+     - high
+     - Each synchronizer is followed by two plain flops, and functional logic
+       resets synchronously from the last one, so assertion is also clocked.
+     - Bench run ``reset_cfg``; crossing check at sign-off
+   * - R13
+     - At ``H = 32`` results can come 60 ns apart, and software needs several
+       reads for one result. It read burst 7's identifiers, burst 8's result
+       arrived, and the next read returned burst 8's frequency.
+     - medium
+     - A read of ``RESULT_INFO`` copies the whole result into a snapshot that
+       the other result registers return. Newer results replace unread ones
+       and ``RESULT_OVERWRITE`` counts them.
+     - Bench run ``results``

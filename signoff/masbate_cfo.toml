@@ -1,0 +1,24 @@
+include = "signoff/masbate_cfo.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/masbate_cfo/synth.v"
+odb = "build/masbate_cfo/final.odb"
+gds = "build/masbate_cfo/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL carries the scan ports with the outputs tied low"
