@@ -40,7 +40,9 @@ We process a burst as follows:
 - The derotator replays the whole burst from the ring and sends it East,
   derotated, one word a cycle.
 
-``N_ENGINES`` is a parameter of the top (default 4, legal 2 to 6). Engine
+``N_ENGINES`` is a parameter of the top (legal 2 to 6). It is set to 2, the
+count that comes nearest the planned 50,000 placed cells (see Cell budget).
+Engine
 ``i`` runs forward when ``i`` is even and backward when ``i`` is odd, and uses
 symbol lane ``i mod 4`` of each word for both polarizations.
 
@@ -349,19 +351,22 @@ Default gains
      - ``kp``
      - ``ki``
    * - 0, 1
-     - 48
-     - 24
+     - 32
+     - 8
    * - 2, 3
+     - 64
+     - 16
+   * - 4, 5
      - 16
      - 4
-   * - 4, 5
-     - 96
-     - 64
 
 With a per-axis symbol amplitude of 64, ``e`` is about 256 times the phase
-error in radians summed over both polarizations. ``kp = 48`` then gives a
-proportional gain of 0.07 and ``ki = 24`` an integral gain of 0.009 per word,
-a damping of about 0.4 and a settling time of about 100 words.
+error in radians summed over both polarizations, so ``kp = 32`` is a
+proportional gain of about 0.05 per word. The 8-cycle loop delay limits the
+integral gain to about a quarter of ``kp`` in these units: in the model, bursts
+of 256 words at offsets up to 0.09 turn per symbol settle to within 4e-5 turn
+per symbol at ``kp = 32, ki = 8`` and ``kp = 64, ki = 16``, while
+``kp = 48, ki = 24`` oscillates and ends up to 6e-3 turn per symbol off.
 
 Units
 -----
@@ -568,6 +573,44 @@ run replaces them with the measured ones.
   AXI4-Lite, clocks and resets on the north edge, scan pins at the mouths of
   the south channels. Signals route on M1 to M7; the supply grid may use M8
   and M9.
+
+Cell budget
+-----------
+
+The first synthesis (Yosys, area mapping to the LVT library) gave these
+counts per unit. Each unit was synthesized alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+     - synthesized cells
+   * - ``cfo_coarse``
+     - 11,000
+     - 43,500
+   * - ``cfo_derotator``
+     - 12,000
+     - 17,500
+   * - ``cfo_loop_engine``, each
+     - 5,000
+     - 6,300
+   * - ``cfo_selector`` (4 engines)
+     - 400
+     - 2,000
+   * - ``cfo_ring``
+     - 4,500
+     - 3,500
+   * - capture, FIFO, sequencer, status, registers
+     - 3,000
+     - 5,500
+
+The first placement with scan flops held 115,750 cells at
+``N_ENGINES = 4``. Every engine removed takes about 6,500 placed cells away,
+so even two engines stay far above 50,000, and ``N_ENGINES = 2`` is the
+nearest legal count. The coarse estimator is four times its plan: its two
+squarings of 17-bit and 18-bit operands on four lanes dominate. Narrowing
+that arithmetic is the main lever on size and is left open.
 
 Targets
 -------

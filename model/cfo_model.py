@@ -10,8 +10,8 @@ from gen_cosine_table import cosine_table  # noqa: E402
 MASK24 = (1 << 24) - 1
 TABLE = cosine_table()
 CORDIC_ANGLES = [math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 24) + 0.5) for i in range(18)]
-DEFAULT_GAINS = [(48, 24), (48, 24), (16, 4), (16, 4), (96, 64), (96, 64)]
-N_ENGINES = 4
+DEFAULT_GAINS = [(32, 8), (32, 8), (64, 16), (64, 16), (16, 4), (16, 4)]
+N_ENGINES = 2
 
 
 # HELPERS

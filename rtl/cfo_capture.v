@@ -19,7 +19,7 @@ module cfo_capture (
     output wire         word_load,        // word_write or a marked word, without the accept decision
     output wire         burst_start,
     output reg          burst_accepted,   // burst_start one cycle later
-    output reg  [63:0]  burst_grant,      // with burst_accepted
+    output reg  [63:0]  burst_grant,      // valid with burst_accepted
     output wire         head_valid,
     output wire         head_last,
     output reg          drop_no_grant,
@@ -62,20 +62,31 @@ module cfo_capture (
   reg  [3:0] slot_earlier;
   reg  [3:0] slot_stale;
   reg  [3:0] slot_long;
+  reg  [3:0] equal_next;
+  reg  [3:0] earlier_next;
+  reg  [3:0] stale_next;
+  reg  [3:0] long_next;
   reg  [3:0] difference;
   reg  [3:0] stale_difference;
   wire [3:0] last_next = marked ? burst_number : last_number;
   integer    s;
 
-  always @(posedge clk) begin
+  always @(*) begin
     for (s = 0; s < 4; s = s + 1) begin
       difference = s_axis_tuser[4:1] - grant_slots[64*s+16+:4];
       stale_difference = last_next - grant_slots[64*s+16+:4];
-      slot_equal[s] <= difference == 4'd0;
-      slot_earlier[s] <= !difference[3] && difference != 4'd0;
-      slot_stale[s] <= !stale_difference[3];
-      slot_long[s] <= grant_slots[64*s+:16] >= {6'd0, head_register};
+      equal_next[s] = difference == 4'd0;
+      earlier_next[s] = !difference[3] && difference != 4'd0;
+      stale_next[s] = !stale_difference[3];
+      long_next[s] = grant_slots[64*s+:16] >= {6'd0, head_register};
     end
+  end
+
+  always @(posedge clk) begin
+    slot_equal <= equal_next;
+    slot_earlier <= earlier_next;
+    slot_stale <= stale_next;
+    slot_long <= long_next;
   end
 
   // HEAD ORDER
@@ -123,14 +134,19 @@ module cfo_capture (
   wire [2:0] leading_count = {2'd0, leading[0]} + {2'd0, leading[1]} + {2'd0, leading[2]} + {2'd0, leading[3]};
   wire       stale = !marked && last_valid && at_valid[0] && head_stale;
 
-  wire [3:0] own_slot = to_slots(own_at, grant_head);
-  reg [63:0] own_grant;
+  // The own grant is read from its entry in the cycle after the match. The
+  // entry cannot be written again before the mac side sees it freed.
+  reg  [3:0] own_slot;
   integer    t;
 
+  always @(posedge clk) begin
+    own_slot <= to_slots(own_at, grant_head);
+  end
+
   always @(*) begin
-    own_grant = 64'd0;
+    burst_grant = 64'd0;
     for (t = 0; t < 4; t = t + 1) begin
-      own_grant = own_grant | ({64{own_slot[t]}} & grant_slots[64*t+:64]);
+      burst_grant = burst_grant | ({64{own_slot[t]}} & grant_slots[64*t+:64]);
     end
   end
 
@@ -147,10 +163,13 @@ module cfo_capture (
   end
 
   // BURST TRACKING
+  // The length is loaded from the registered grant a cycle after the accept,
+  // which keeps the grant multiplexer and the length arithmetic off the
+  // accept decision. Word 1 is covered by burst_accepted.
   reg [15:0] words_left;
   reg [9:0]  spacing_wait;
   reg [9:0]  head_left;
-  wire       in_burst = words_left != 16'd0;
+  wire       in_burst = burst_accepted || words_left[15:1] != 15'd0;
   wire       spacing_ok = spacing_wait == 10'd0 && !in_burst;
 
   // DROP RULES
@@ -182,24 +201,23 @@ module cfo_capture (
   end
 
   always @(posedge clk) begin
-    if (marked) begin
-      burst_grant <= own_grant;
+    if (rst) begin
+      words_left <= 16'd0;
+    end else if (burst_accepted) begin
+      words_left <= burst_grant[15:0] - 16'd1;
+    end else if (words_left[15:1] != 15'd0) begin
+      words_left <= words_left - 16'd1;
     end
   end
 
   always @(posedge clk) begin
     if (rst) begin
-      words_left <= 16'd0;
       spacing_wait <= 10'd0;
       head_left <= 10'd0;
     end else if (burst_start) begin
-      words_left <= own_grant[15:0] - 16'd1;
       spacing_wait <= head_length + 10'd31;
       head_left <= head_length - 10'd1;
     end else begin
-      if (in_burst) begin
-        words_left <= words_left - 16'd1;
-      end
       if (spacing_wait != 10'd0) begin
         spacing_wait <= spacing_wait - 10'd1;
       end

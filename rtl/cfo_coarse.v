@@ -28,10 +28,11 @@ module cfo_coarse (
 
   // FOURTH POWER PER LANE
   // Lanes 0 and 1 take X and Y of symbols (0, 1), lanes 2 and 3 those of symbols (2, 3).
-  // The sat_18 steps of the specification are left out because they cannot act: the
-  // lag-one product has |p| <= 2^15, so |q| <= 2^16 and |r| stays within 2^16 + 2.
-  // Each square splits its operand p into p_h 2^9 + p_l. The squared parts use
-  // a^2 - b^2 = (a + b)(a - b), and the two middle products share the factor k1.
+  // The sat_18 steps of the specification are left out because they never act. The lag-one
+  // product has |p| <= 2^15, so |q| <= 2^16 and |r| stays within 2^16 + 2.
+  // Each square splits its operand into high and low parts, p = p_high 2^9 + p_low. The
+  // squared parts use a^2 - b^2 = (a + b)(a - b), and the real and imaginary middle terms
+  // share the product middle_shared. The part sums are formed one stage early.
   wire [18*4-1:0] lane_real;
   wire [18*4-1:0] lane_imag;
 
@@ -77,18 +78,18 @@ module cfo_coarse (
       wire signed [9:0] imag_low = {1'b0, product_imag[8:0]};
 
       reg signed [13:0] square_high;
-      reg signed [18:0] square_low;
+      reg signed [19:0] square_low;           // with the rounding constant
       reg signed [13:0] cross_high;
-      reg signed [18:0] cross_low;
-      reg signed [17:0] middle_shared;        // p_rl (p_rh + p_ih)
-      reg signed [17:0] middle_real;          // p_ih (p_rl + p_il)
-      reg signed [16:0] middle_imag;          // p_rh (p_rl - p_il)
+      reg signed [19:0] cross_low;            // with the rounding constant
+      reg signed [17:0] middle_shared;        // real_low (real_high + imag_high)
+      reg signed [17:0] middle_real;          // imag_high (real_low + imag_low)
+      reg signed [16:0] middle_imag;          // real_high (real_low - imag_low)
 
       always @(posedge clk) begin
         square_high <= high_sum * high_difference;
-        square_low <= low_sum * low_difference;
+        square_low <= low_sum * low_difference + 20'sd8192;
         cross_high <= real_high * imag_high;
-        cross_low <= real_low * imag_low;
+        cross_low <= real_low * imag_low + 20'sd4096;
         middle_shared <= real_low * high_sum;
         middle_real <= imag_high * low_sum;
         middle_imag <= real_high * low_difference;
@@ -96,9 +97,9 @@ module cfo_coarse (
 
       // first square, rounded, and part sums
       wire signed [32:0] square_total = (square_high <<< 18) + (middle_shared <<< 10)
-                                      - (middle_real <<< 10) + square_low + 33'sd8192;
+                                      - (middle_real <<< 10) + square_low;
       wire signed [31:0] cross_total = (cross_high <<< 18) + (middle_shared <<< 9)
-                                     - (middle_imag <<< 9) + cross_low + 32'sd4096;
+                                     - (middle_imag <<< 9) + cross_low;
       wire signed [17:0] square_real = square_total[31:14];
       wire signed [17:0] square_imag = cross_total[30:13];
       wire signed [8:0] square_real_high = square_real[17:9];
@@ -129,18 +130,18 @@ module cfo_coarse (
       wire signed [9:0] first_imag_low = {1'b0, first_imag[8:0]};
 
       reg signed [15:0] second_square_high;
-      reg signed [18:0] second_square_low;
+      reg signed [19:0] second_square_low;    // with the rounding constant
       reg signed [15:0] second_cross_high;
-      reg signed [18:0] second_cross_low;
+      reg signed [19:0] second_cross_low;     // with the rounding constant
       reg signed [17:0] second_middle_shared;
       reg signed [17:0] second_middle_real;
       reg signed [16:0] second_middle_imag;
 
       always @(posedge clk) begin
         second_square_high <= second_high_sum * second_high_difference;
-        second_square_low <= second_low_sum * second_low_difference;
+        second_square_low <= second_low_sum * second_low_difference + 20'sd32768;
         second_cross_high <= first_real_high * first_imag_high;
-        second_cross_low <= first_real_low * first_imag_low;
+        second_cross_low <= first_real_low * first_imag_low + 20'sd16384;
         second_middle_shared <= first_real_low * second_high_sum;
         second_middle_real <= first_imag_high * second_low_sum;
         second_middle_imag <= first_real_high * second_low_difference;
@@ -150,11 +151,11 @@ module cfo_coarse (
       wire signed [34:0] second_square_total = (second_square_high <<< 18)
                                              + (second_middle_shared <<< 10)
                                              - (second_middle_real <<< 10)
-                                             + second_square_low + 35'sd32768;
+                                             + second_square_low;
       wire signed [33:0] second_cross_total = (second_cross_high <<< 18)
                                             + (second_middle_shared <<< 9)
                                             - (second_middle_imag <<< 9)
-                                            + second_cross_low + 34'sd16384;
+                                            + second_cross_low;
 
       reg signed [17:0] second_real;
       reg signed [17:0] second_imag;
@@ -200,10 +201,12 @@ module cfo_coarse (
   wire start_positive = real_negative ? (imag_negative | imag_zero) : ~imag_negative;
 
   // Both signs of |Ai| - |Ar| are formed, so the zero test only drives the final select.
-  wire [29:0] imag_less_real = (sum_imag ^ {30{imag_negative}}) + (sum_real ^ {30{~real_negative}})
-                             + imag_negative + ~real_negative;
-  wire [29:0] real_less_imag = (sum_real ^ {30{real_negative}}) + (sum_imag ^ {30{~imag_negative}})
-                             + real_negative + ~imag_negative;
+  wire real_positive = ~real_negative;
+  wire imag_positive = ~imag_negative;
+  wire [29:0] imag_less_real = (sum_imag ^ {30{imag_negative}}) + (sum_real ^ {30{real_positive}})
+                             + imag_negative + real_positive;
+  wire [29:0] real_less_imag = (sum_real ^ {30{real_negative}}) + (sum_imag ^ {30{imag_positive}})
+                             + real_negative + imag_positive;
 
   reg [27:0] x_start;
   reg signed [29:0] y_start;
@@ -245,13 +248,17 @@ module cfo_coarse (
       wire signed [30-i:0] y = y_chain[30*(i-1) +: 31-i];
       wire [23:0] z = z_chain[24*(i-1) +: 24];
       wire [23:0] angle = ANGLES[24*(i-1) +: 24];
-      wire positive = ~y[30-i];
+      wire negative = y[30-i];
+      wire positive = ~negative;
 
+      // One adder each for x and y, with the subtrahend inverted and a carry in. z has both
+      // sums formed and selects late, since its sign arrives at the end of the y adder.
       wire signed [28:0] x_wide = {1'b0, x};
       wire signed [28:0] x_shifted = {1'b0, x >> i};
-      wire signed [28:0] x_sum = positive ? x_wide + (y >>> i) : x_wide - (y >>> i);
+      wire signed [28:0] y_shifted = y >>> i;
+      wire signed [28:0] x_sum = x_wide + (y_shifted ^ {29{negative}}) + negative;
       wire [27:0] x_next = x_sum[27:0];
-      wire signed [29-i:0] y_next = positive ? y - x_shifted : y + x_shifted;
+      wire signed [29-i:0] y_next = y + (x_shifted ^ {29{positive}}) + positive;
       wire [23:0] z_next = positive ? z + angle : z - angle;
 
       if (REGISTER_AFTER[i]) begin : stage
@@ -280,13 +287,14 @@ module cfo_coarse (
   wire [27:0] x_16 = x_chain[28*15 +: 28];
   wire signed [14:0] y_16 = y_chain[30*15 +: 15];
   wire [23:0] z_16 = z_chain[24*15 +: 24];
-  wire positive_16 = ~y_16[14];
+  wire negative_16 = y_16[14];
+  wire positive_16 = ~negative_16;
   wire signed [14:0] x_16_shifted = {3'b000, x_16[27:16]};
-  wire signed [13:0] y_17 = positive_16 ? y_16 - x_16_shifted : y_16 + x_16_shifted;
+  wire signed [13:0] y_17 = y_16 + (x_16_shifted ^ {15{positive_16}}) + positive_16;
 
   wire [23:0] angle_16 = ANGLES[24*15 +: 24];
   wire [23:0] angle_17 = ANGLES[24*16 +: 24];
-  wire [23:0] z_17 = positive_16 ? z_16 + angle_16 : z_16 - angle_16;
+  wire [23:0] z_17 = z_16 + (angle_16 ^ {24{negative_16}}) + negative_16;
   wire [23:0] z_above = z_17 + angle_17;
   wire [23:0] z_below = z_17 - angle_17;
   wire [23:0] z_final = y_17[13] ? z_below : z_above;

@@ -16,6 +16,11 @@ module cfo_derotator (
     output reg  [23:0]  out_frequency
 );
 
+  function [7:0] saturate;
+    input [8:0] value;
+    saturate = (value[8] == value[7]) ? value[7:0] : {value[8], {7{~value[8]}}};
+  endfunction
+
   // CONTROL PIPELINE
   reg [4:0] valid_delay;
   reg [4:0] first_delay;
@@ -94,34 +99,41 @@ module cfo_derotator (
           .sine(sine)
       );
 
-      // products, rounded and shifted
+      // products
+      // The rounding constant is added after the register as ((sum >>> 8) + 1) >>> 1. This
+      // equals (sum + 256) >>> 9 and keeps the constant out of the multiplier stage.
       wire signed [7:0] x_i = data_4[32*k +: 8];
       wire signed [7:0] x_q = data_4[32*k + 8 +: 8];
       wire signed [7:0] y_i = data_4[32*k + 16 +: 8];
       wire signed [7:0] y_q = data_4[32*k + 24 +: 8];
 
-      wire signed [17:0] x_a = x_i * cosine + x_q * sine + 18'sd256;
-      wire signed [17:0] x_b = x_q * cosine - x_i * sine + 18'sd256;
-      wire signed [17:0] y_a = y_i * cosine + y_q * sine + 18'sd256;
-      wire signed [17:0] y_b = y_q * cosine - y_i * sine + 18'sd256;
+      wire signed [17:0] x_a = x_i * cosine + x_q * sine;
+      wire signed [17:0] x_b = x_q * cosine - x_i * sine;
+      wire signed [17:0] y_a = y_i * cosine + y_q * sine;
+      wire signed [17:0] y_b = y_q * cosine - y_i * sine;
 
-      reg signed [8:0] x_a_q;
-      reg signed [8:0] x_b_q;
-      reg signed [8:0] y_a_q;
-      reg signed [8:0] y_b_q;
+      reg signed [9:0] x_a_q;
+      reg signed [9:0] x_b_q;
+      reg signed [9:0] y_a_q;
+      reg signed [9:0] y_b_q;
 
       always @(posedge clk) begin
-        x_a_q <= x_a[17:9];
-        x_b_q <= x_b[17:9];
-        y_a_q <= y_a[17:9];
-        y_b_q <= y_b[17:9];
+        x_a_q <= x_a[17:8];
+        x_b_q <= x_b[17:8];
+        y_a_q <= y_a[17:8];
+        y_b_q <= y_b[17:8];
       end
 
-      // saturation
-      wire [7:0] x_a_sat = (x_a_q[8] == x_a_q[7]) ? x_a_q[7:0] : {x_a_q[8], {7{~x_a_q[8]}}};
-      wire [7:0] x_b_sat = (x_b_q[8] == x_b_q[7]) ? x_b_q[7:0] : {x_b_q[8], {7{~x_b_q[8]}}};
-      wire [7:0] y_a_sat = (y_a_q[8] == y_a_q[7]) ? y_a_q[7:0] : {y_a_q[8], {7{~y_a_q[8]}}};
-      wire [7:0] y_b_sat = (y_b_q[8] == y_b_q[7]) ? y_b_q[7:0] : {y_b_q[8], {7{~y_b_q[8]}}};
+      // rounding and saturation
+      wire signed [9:0] x_a_round = (x_a_q + 10'sd1) >>> 1;
+      wire signed [9:0] x_b_round = (x_b_q + 10'sd1) >>> 1;
+      wire signed [9:0] y_a_round = (y_a_q + 10'sd1) >>> 1;
+      wire signed [9:0] y_b_round = (y_b_q + 10'sd1) >>> 1;
+
+      wire [7:0] x_a_sat = saturate(x_a_round[8:0]);
+      wire [7:0] x_b_sat = saturate(x_b_round[8:0]);
+      wire [7:0] y_a_sat = saturate(y_a_round[8:0]);
+      wire [7:0] y_b_sat = saturate(y_b_round[8:0]);
 
       assign derotated[32*k +: 32] = {y_b_sat, y_a_sat, x_b_sat, x_a_sat};
     end
@@ -137,8 +149,8 @@ module cfo_derotator (
     out_data <= output_enable ? derotated : 128'd0;
   end
 
-  // The frequency is taken from burst_frequency when the first word leaves and then held:
-  // a burst is at least H >= 32 words long, so the next burst cannot have replaced it yet.
+  // Load the frequency from burst_frequency as the first word leaves and hold it. Bursts are
+  // at least H >= 32 words long, so the next burst has not replaced it by then.
   always @(posedge clk) begin
     if (~output_enable) begin
       out_frequency <= 24'd0;

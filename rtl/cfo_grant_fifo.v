@@ -50,11 +50,19 @@ module cfo_grant_fifo (
     end
   end
 
-  always @(posedge mac_clk) begin
-    if (push) begin
-      entries[64*write_pointer[1:0]+:64] <= grant_data;
+  // Each entry has its own write enable. A part-select at a variable offset
+  // reads differently in the simulators once Yosys has turned it into a shift.
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : entry
+      always @(posedge mac_clk) begin
+        if (push && write_pointer[1:0] == slot) begin
+          entries[64*slot+:64] <= grant_data;
+        end
+      end
     end
-  end
+  endgenerate
 
   assign slots = entries;
 

@@ -1,7 +1,7 @@
 // AXI4-Lite register file on the cfg clock.
 
 module cfo_regs #(
-    parameter N_ENGINES = 4
+    parameter N_ENGINES = 2
 ) (
     input  wire                    clk,
     input  wire                    rst,
@@ -37,9 +37,9 @@ module cfo_regs #(
 
   // DEFAULT GAINS
   localparam [95:0] DEFAULT_GAINS = {
-    8'd64, 8'd96, 8'd64, 8'd96,
     8'd4, 8'd16, 8'd4, 8'd16,
-    8'd24, 8'd48, 8'd24, 8'd48
+    8'd16, 8'd64, 8'd16, 8'd64,
+    8'd8, 8'd32, 8'd8, 8'd32
   };
 
   // WRITE CHANNEL

@@ -5,6 +5,7 @@ module cfo_ring (
     input  wire         rst,
     output reg  [10:0]  cycle,              // ring address of a write requested now
     input  wire         write_valid,
+    input  wire         write_load,         // at least write_valid, decided a cycle earlier
     input  wire [127:0] write_word,
     input  wire         replay_valid,
     input  wire         replay_first,
@@ -69,17 +70,19 @@ module cfo_ring (
     end
   end
 
+  // A bank without a read takes the write row, so that the late write
+  // decision only reaches the enables.
   always @(posedge clk) begin
     for (b = 0; b < 8; b = b + 1) begin
-      bank_row[8*b+:8] <= ({8{write_hit[b]}} & cycle[10:3])
-                        | ({8{forward_hit[b]}} & forward_address[10:3])
+      bank_row[8*b+:8] <= ({8{forward_hit[b]}} & forward_address[10:3])
                         | ({8{backward_hit[b]}} & backward_address[10:3])
-                        | ({8{derotate_hit[b]}} & derotate_address[10:3]);
+                        | ({8{derotate_hit[b]}} & derotate_address[10:3])
+                        | ({8{!(forward_hit[b] || backward_hit[b] || derotate_hit[b])}} & cycle[10:3]);
     end
   end
 
   always @(posedge clk) begin
-    if (write_valid) begin
+    if (write_load) begin
       write_word_q <= write_word;
     end
   end
@@ -182,15 +185,16 @@ module cfo_ring (
   reg [127:0] forward_pick;
   reg [127:0] backward_pick;
   reg [127:0] derotate_pick;
+  integer     k;
 
   always @(*) begin
     forward_pick = 128'd0;
     backward_pick = 128'd0;
     derotate_pick = 128'd0;
-    for (b = 0; b < 8; b = b + 1) begin
-      forward_pick = forward_pick | ({128{forward_select[b]}} & read_word[128*b+:128]);
-      backward_pick = backward_pick | ({128{backward_select[b]}} & read_word[128*b+:128]);
-      derotate_pick = derotate_pick | ({128{derotate_select[b]}} & read_word[128*b+:128]);
+    for (k = 0; k < 8; k = k + 1) begin
+      forward_pick = forward_pick | ({128{forward_select[k]}} & read_word[128*k+:128]);
+      backward_pick = backward_pick | ({128{backward_select[k]}} & read_word[128*k+:128]);
+      derotate_pick = derotate_pick | ({128{derotate_select[k]}} & read_word[128*k+:128]);
     end
   end
 

@@ -13,9 +13,10 @@ module cfo_sequencer #(
     output wire                    change_pending,
     output wire                    accept_enabled,
     output reg                     idle,
-    input  wire                    burst_start,
+    input  wire                    burst_accepted,   // one cycle after the accept decision
     input  wire [63:0]             burst_grant,
     input  wire                    head_valid,
+    input  wire                    head_last,
     input  wire [10:0]             ring_cycle,
     output reg                     replay_valid,
     output wire                    replay_first,
@@ -37,10 +38,11 @@ module cfo_sequencer #(
 );
 
   // SETTINGS COPY
-  // Loading the copy while a burst is accepted in the same cycle is harmless,
-  // because a burst is only accepted when the copy equals the registers.
+  // Loading the copy in the cycle a burst is accepted is harmless, because a
+  // burst is only accepted when the copy equals the registers. The cycle after
+  // it must not load, since the burst is counted in flight only from then on.
   reg  [1:0] in_flight;
-  wire [1:0] in_flight_next = in_flight + {1'b0, burst_start} - {1'b0, east_last};
+  wire [1:0] in_flight_next = in_flight + {1'b0, burst_accepted} - {1'b0, east_last};
 
   assign change_pending = active_enable != ctrl_enable || active_head != head_register;
   assign accept_enabled = active_enable && !change_pending;
@@ -54,7 +56,7 @@ module cfo_sequencer #(
     end else begin
       in_flight <= in_flight_next;
       idle <= in_flight_next == 2'd0;
-      if (in_flight == 2'd0) begin
+      if (in_flight == 2'd0 && !burst_accepted) begin
         active_enable <= ctrl_enable;
         active_head <= head_register;
       end
@@ -70,8 +72,8 @@ module cfo_sequencer #(
   reg [9:0]  replay_wait;
 
   always @(posedge clk) begin
-    if (burst_start) begin
-      start_a <= ring_cycle;
+    if (burst_accepted) begin
+      start_a <= ring_cycle - 11'd1;
       grant_a <= burst_grant;
       burst_gains <= gain_registers;
     end
@@ -92,8 +94,8 @@ module cfo_sequencer #(
       replay_opening <= 1'b0;
       replay_left <= 10'd0;
     end else begin
-      if (burst_start) begin
-        replay_wait <= active_head + 10'd25;
+      if (burst_accepted) begin
+        replay_wait <= active_head + 10'd24;
       end else if (replay_wait != 10'd0) begin
         replay_wait <= replay_wait - 10'd1;
       end
@@ -174,7 +176,7 @@ module cfo_sequencer #(
       engine_hold <= 4'd0;
       derotator_hold <= 3'd0;
     end else begin
-      if (head_valid) begin
+      if (head_last) begin
         coarse_hold <= 5'd20;
       end else if (coarse_hold != 5'd0) begin
         coarse_hold <= coarse_hold - 5'd1;

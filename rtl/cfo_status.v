@@ -11,7 +11,7 @@ module cfo_status #(
     input  wire        drop_idle,
     input  wire [2:0]  discarded,
     input  wire        missing_word,
-    input  wire        burst_start,
+    input  wire        burst_accepted,
     input  wire        result_valid,
     input  wire [23:0] result_frequency,   // held by the selector until its next result
     input  wire [23:0] result_phase,
@@ -52,6 +52,7 @@ module cfo_status #(
   reg [2:0]  engine;
   reg [63:0] grant;
   reg        fresh;
+  reg        present;                   // a result arrived since the dsp reset
   reg [63:0] snapshot_grant;
   reg [23:0] snapshot_frequency;
   reg [23:0] snapshot_phase;
@@ -62,6 +63,7 @@ module cfo_status #(
   wire [63:0] grant_now = result_valid ? result_grant : grant;
   wire        fresh_now = result_valid || fresh;
   wire        overwritten = result_valid && fresh;
+  wire        present_now = result_valid || present;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -69,6 +71,7 @@ module cfo_status #(
       engine <= 3'd0;
       grant <= 64'd0;
       fresh <= 1'b0;
+      present <= 1'b0;
       snapshot_grant <= 64'd0;
       snapshot_frequency <= 24'd0;
       snapshot_phase <= 24'd0;
@@ -78,11 +81,15 @@ module cfo_status #(
       engine <= engine_now;
       grant <= grant_now;
       fresh <= fresh_now && !snapshot_now;
+      present <= present_now;
+
+      // The selector keeps its last result through a dsp reset, so the
+      // snapshot takes zeros until a result has arrived since the reset.
       if (snapshot_now) begin
         snapshot_grant <= grant_now;
-        snapshot_frequency <= result_frequency;
-        snapshot_phase <= result_phase;
-        snapshot_error <= result_error;
+        snapshot_frequency <= present_now ? result_frequency : 24'd0;
+        snapshot_phase <= present_now ? result_phase : 24'd0;
+        snapshot_error <= present_now ? result_error : 20'd0;
       end
     end
   end
@@ -90,7 +97,7 @@ module cfo_status #(
   // COUNTERS
   wire [23:0] increments = {
     2'd0, overwritten,
-    2'd0, burst_start,
+    2'd0, burst_accepted,
     2'd0, missing_word,
     discarded,
     2'd0, drop_idle,

@@ -1,7 +1,7 @@
 // Masbate-CFO burst-mode blind carrier-frequency acquirer.
 
 module masbate_cfo #(
-    parameter N_ENGINES = 4
+    parameter N_ENGINES = 2
 ) (
     input  wire         dsp_clk,
     input  wire         mac_clk,
@@ -160,7 +160,9 @@ module masbate_cfo #(
   // CAPTURE
   wire [127:0] head_word;
   wire         word_write;
+  wire         word_load;
   wire         burst_start;
+  wire         burst_accepted;
   wire [63:0]  burst_grant;
   wire         head_valid;
   wire         head_last;
@@ -186,9 +188,12 @@ module masbate_cfo #(
       .grant_remove  (grant_remove),
       .accept_enabled(accept_enabled),
       .head_length   (active_head),
+      .head_register (head_register),
       .word          (head_word),
       .word_write    (word_write),
+      .word_load     (word_load),
       .burst_start   (burst_start),
+      .burst_accepted(burst_accepted),
       .burst_grant   (burst_grant),
       .head_valid    (head_valid),
       .head_last     (head_last),
@@ -239,9 +244,10 @@ module masbate_cfo #(
       .change_pending  (change_pending),
       .accept_enabled  (accept_enabled),
       .idle            (idle),
-      .burst_start     (burst_start),
+      .burst_accepted  (burst_accepted),
       .burst_grant     (burst_grant),
       .head_valid      (head_valid),
+      .head_last       (head_last),
       .ring_cycle      (ring_cycle),
       .replay_valid    (replay_valid),
       .replay_first    (replay_first),
@@ -272,6 +278,7 @@ module masbate_cfo #(
       .rst               (dsp_rst),
       .cycle             (ring_cycle),
       .write_valid       (word_write),
+      .write_load        (word_load),
       .write_word        (head_word),
       .replay_valid      (replay_valid),
       .replay_first      (replay_first),
@@ -436,7 +443,7 @@ module masbate_cfo #(
       .drop_idle       (drop_idle),
       .discarded       (discarded),
       .missing_word    (missing_word),
-      .burst_start     (burst_start),
+      .burst_accepted  (burst_accepted),
       .result_valid    (selection_valid),
       .result_frequency(selected_frequency),
       .result_phase    (selected_phase),
