@@ -513,11 +513,13 @@ domain's clock), the crossing of the flush request to the other FIFO side
 (four mac cycles) and margin. A reset shorter than this is outside the
 specification. Power-on asserts all three resets together.
 
-A port accepts transfers only when the logic behind it is out of reset:
-``s_axis_tready`` rises at most 6 dsp cycles after ``dsp_rst_n`` rises, the
-AXI4-Lite ready signals at most 6 cfg cycles after ``cfg_rst_n`` rises, and
-``mac_grant_ready`` at most 8 mac cycles after the later of ``mac_rst_n`` and
-``dsp_rst_n`` rises. A transfer presented in the first cycle that a ready is
+A port accepts transfers only when the logic behind it is out of reset.
+The synchronizer and the two plain flops take four edges of the domain's
+clock, so ``s_axis_tready`` rises no earlier than the 4th and no later than
+the 6th dsp edge after ``dsp_rst_n`` rises, the AXI4-Lite ready signals no
+later than the 6th cfg edge after ``cfg_rst_n`` rises, and
+``mac_grant_ready`` no earlier than the 4th and no later than the 8th mac
+edge after the later of ``mac_rst_n`` and ``dsp_rst_n`` rises. A transfer presented in the first cycle that a ready is
 high is taken.
 
 Modes

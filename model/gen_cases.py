@@ -21,6 +21,8 @@ READ_BEFORE = 8         # dsp status may be sampled from this many edges before 
 READ_AFTER = 12         # to this many after
 AXI_SPACING = 12
 MARGIN = 12
+LEAD_EDGE = 12          # dsp reset release to the edge its first grant is taken, nominal
+FOLLOW_DELAY = 5        # lead grant taken to its marked word
 
 # RESET LENGTHS (ps)
 DSP_MIN_PS = 30720
@@ -38,11 +40,13 @@ WEST_MARK = 1 << 0
 WEST_GAP = 1 << 8
 WEST_FAKE_MARK = 1 << 9
 WEST_REACTIVE = 1 << 10
+WEST_FOLLOW = 1 << 11
 
 # GRANT FLAGS
 GRANT_NO_WAIT = 1 << 0
 GRANT_NOT_BEFORE = 1 << 1
 GRANT_HELD = 1 << 2
+GRANT_LEAD = 1 << 3
 
 # AXI FLAGS
 AXI_SLVERR = 1 << 8
@@ -195,6 +199,7 @@ class Scenario:
         self.end_cycle = None
         self.figure = 0
         self.notes = []
+        self.forward_winners = []
 
     # encoding
     def op(self, code, cycle, a=0, b=0, c=0, d=0, e=0, x=0):
@@ -299,12 +304,13 @@ class Scenario:
         self.west.append((start, count, offset, flags))
 
     def burst(self, start, number, data, length, missing=(), fake_marks=(), inner_marks=(), race=False,
-              drive=None, stored=0):
+              drive=None, stored=0, follow=False):
         words = LIBRARY.bursts[data]
         offset = LIBRARY.west_offset[data]
         drive = length if drive is None else drive
         gaps = set(missing) | set(fake_marks)
         inner = dict(inner_marks)
+        shifted = WEST_FOLLOW if follow else 0
         k = 0
         while k < drive:
             if k in gaps:
@@ -312,7 +318,7 @@ class Scenario:
                 flags = WEST_GAP | (WEST_FAKE_MARK if k in fake_marks else 0)
                 while k + run < drive and k + run in gaps and (k + run in fake_marks) == (k in fake_marks):
                     run += 1
-                self.segment(start + k, run, offset + k, flags)
+                self.segment(start + k, run, offset + k, flags | shifted)
                 k += run
                 continue
             run = 1
@@ -324,10 +330,10 @@ class Scenario:
             if not flags:
                 while k + run < drive and k + run not in gaps and k + run not in inner:
                     run += 1
-            self.segment(start + k, run, offset + k, flags)
+            self.segment(start + k, run, offset + k, flags | shifted)
             k += run
         record = dict(start=start, number=number, words=words[:max(length, drive)], data=data,
-                      missing=sorted(gaps), race=race, drive=drive, stored=stored)
+                      missing=sorted(gaps), race=race, drive=drive, stored=stored, follow=follow)
         self.marks.append(record)
         self.event(start, "mark", record, order=2)
         for position, inner_number in inner_marks:
@@ -366,7 +372,7 @@ class Scenario:
         timeline = sorted(self.events, key=lambda item: (item[0], item[1]))
         for cycle, _, kind, argument in timeline:
             if kind == "mark":
-                if argument.get("reactive"):
+                if argument.get("reactive") or argument.get("follow"):
                     model._settle(cycle)
                     saved = model.margin
                     model.margin = -1
@@ -528,6 +534,7 @@ class Scenario:
                    record["length"])
             offset = LIBRARY.rendition(record, key, count)
             x_field = (stored << 48) | (record["head_length"] << 32) | record["start"]
+            x_field |= (1 << 31) if record.get("follow") else 0
             self.op(OP_EAST, first, a=record["length"], b=offset, c=cut_low, d=cut_high,
                     e=record["outcome"]["f_sel"], x=x_field)
             self.east_records.append(record)
@@ -688,7 +695,24 @@ def run_errors():
     s.grant(t6 + 120, 13, 100, alloc_id=13, tag=0xDDDDD)
     s.burst(t6 + 200, 13, stimulus("l"), 100)
 
-    finish = t6 + 200 + 2 * head + 56 + 100
+    # marked words inside two long bursts carry DROP_SPACING past 32
+    t7 = t6 + 500
+    number = 13
+    length = 600
+    for index, data in enumerate("bc"):
+        begin = t7 + index * (length + 40)
+        number = (number + 1) % 16
+        own = number
+        s.grant(begin - 40, own, length, alloc_id=0x100 + number, tag=0xE0000 + index)
+        inner = []
+        for position in range(16, length, 32):
+            number = (number + 1) % 16
+            inner.append((position, number))
+            s.grant(begin + position - 19, number, head, alloc_id=0x200 + position, tag=0xE1000 + position)
+        s.burst(begin, own, stimulus(data), length, inner_marks=inner)
+        s.read(begin + length + 20, "DROP_SPACING")
+
+    finish = t7 + 2 * length + 40 + 2 * head + 56
     cycle = counter_reads(s, finish + 30)
     cycle = info_and_snapshot(s, cycle)
     s.end(cycle + 40)
@@ -907,6 +931,15 @@ def run_results():
         s.event(follow + WRITE_SEEN, "read_info", s.reads[-1])
         c = s.read(follow + 20, "RESULT_FREQ")
         c = s.read(c, "RESULT_OVERWRITE")
+
+    # a head change keeps the held result
+    number += 1
+    start = c + 60
+    s.grant(start - 40, number, length, alloc_id=0x40 + number, onu_id=0x200 + number, tag=0xF0020)
+    s.forward_winners.append(s.burst(start, number, names[2], length))
+    c = s.write(start + 2 * head + 56 + length + 20, "HEAD", 64)
+    c = s.read(c + 20, "STATUS")
+    c = info_and_snapshot(s, c)
     c = counter_reads(s, c + 20)
     s.end(c + 40)
     s.collisions = collisions
@@ -1099,6 +1132,7 @@ def run_resets():
             number = state["number"] % 16
         s.grant(start - 50, number, length, alloc_id=0x800 + index, onu_id=index, tag=0x80000 + index)
         s.burst(start, number, names[index % len(names)], length)
+        s.read(start, "RESULT_FREQ")
         end = start + 2 * head + 56 + length
         cycle = s.read(end + 20, "RESULT_INFO") + AXI_SPACING
         return s.read(cycle, "RESULT_GRANT_LO") + AXI_SPACING
@@ -1121,9 +1155,20 @@ def run_resets():
     c = counter_reads(s, c, names=["BURSTS", "DROP_NO_GRANT", "GRANT_DISCARD"])
 
     # each alone at its minimum length
-    release = s.reset(c + 20, DSP, DSP_MIN_PS)
+    hit = c + 20
+    release = s.reset(hit, DSP, DSP_MIN_PS)
     s.axi_cursor = release + 30
-    c = traffic(release + 80, index=1)
+    s.read(release + 30, "RESULT_PHASE")
+
+    # The grant is taken as soon as the mac side may, and its burst follows it closely. No burst came before
+    # it since the reset, so it must not be dropped for spacing.
+    state["number"] += 1
+    number = state["number"] % 16
+    lead = release + LEAD_EDGE
+    s.grant(hit + 10, number, length, alloc_id=0x80A, tag=0x8080A, flags=GRANT_HELD | GRANT_LEAD, not_before=lead,
+            seen=release + 9)
+    s.burst(lead + FOLLOW_DELAY, number, names[5], length, follow=True)
+    c = traffic(lead + FOLLOW_DELAY + 2 * head + 56 + length + 30, index=1)
     c = counter_reads(s, c, names=["BURSTS"])
     release = s.reset(c + 20, CFG, CFG_MIN_PS)
     s.axi_cursor = release + 20
@@ -1235,6 +1280,9 @@ def main():
             scenario.replay()
             resolve_collisions(scenario)
         model = scenario.write_files()
+        for record in scenario.forward_winners:
+            if record["outcome_record"]["outcome"]["engine"] % 2:
+                raise ValueError(f"{scenario.name}: burst at {record['start']} must have a forward winner")
         accepted = len(model.accepted)
         summary.append(f"{scenario.name}: {accepted} accepted, {len(model.dropped)} dropped, "
                        f"end {scenario.end_cycle}, counters {model.counters}")

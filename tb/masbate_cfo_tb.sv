@@ -155,6 +155,8 @@ module masbate_cfo_tb;
   int unsigned cfg_low_cfg = 0;
   int unsigned cfg_high_cfg = 0;
   int unsigned release_edge = 0;
+  bit lead_seen = 1'b0;
+  int follow_shift = 0;
   int unsigned cfg_out_rises = 0;
   logic cfg_previous = 1'b0;
 
@@ -167,6 +169,23 @@ module masbate_cfo_tb;
     if (errors <= 40)
       $display("ERROR edge %0d: %s", edge_count, text);
   endtask
+
+  // FOLLOWING SEGMENTS
+  // A burst flagged to follow the lead grant is placed by the generator at a nominal cycle and moved by the
+  // difference between the edge the grant was actually taken and its nominal edge.
+  localparam int unsigned NEVER = 32'h7000_0000;
+
+  function automatic int unsigned west_cycle(input int op);
+    if (!op_c[op][11])
+      return op_cycle[op];
+    return lead_seen ? int'(op_cycle[op]) + follow_shift : NEVER;
+  endfunction
+
+  function automatic int unsigned east_cycle(input int op);
+    if (!op_x[op][31])
+      return op_cycle[op];
+    return lead_seen ? int'(op_cycle[op]) + follow_shift : NEVER;
+  endfunction
 
   // LOADING
   task automatic load_case();
@@ -307,16 +326,16 @@ module masbate_cfo_tb;
     end
     while (west_i < west_n) begin
       op = west_list[west_i];
-      if (op_c[op][10] ? west_reactive_taken : (n >= op_cycle[op] + op_a[op])) begin
+      if (op_c[op][10] ? west_reactive_taken : (n >= west_cycle(op) + op_a[op])) begin
         west_i = west_i + 1;
         west_reactive_taken = 1'b0;
       end else begin
         break;
       end
     end
-    if (west_i < west_n && n >= op_cycle[west_list[west_i]]) begin
+    if (west_i < west_n && n >= west_cycle(west_list[west_i])) begin
       op = west_list[west_i];
-      k = n - op_cycle[op];
+      k = n - west_cycle(op);
       if (op_c[op][10]) begin
         s_axis_tvalid = 1'b1;
         s_axis_tdata = west_pool[op_b[op]];
@@ -340,7 +359,7 @@ module masbate_cfo_tb;
 
   task automatic sample_west(input int unsigned n);
     int op;
-    if (west_i < west_n && n >= op_cycle[west_list[west_i]]) begin
+    if (west_i < west_n && n >= west_cycle(west_list[west_i])) begin
       op = west_list[west_i];
       if (op_c[op][10] && s_axis_tready === 1'b1) begin
         west_reactive_taken = 1'b1;
@@ -350,6 +369,8 @@ module masbate_cfo_tb;
   endtask
 
   // READY AFTER RESET
+  // A released reset passes two synchronizer flops and two pipeline flops, so a ready cannot rise before the
+  // fourth edge of its domain after the reset input rises.
   task automatic check_tready(input int unsigned n);
     if (!dsp_rst_n) begin
       if (n >= dsp_low_edge + 5 && s_axis_tready !== 1'b0)
@@ -358,6 +379,8 @@ module masbate_cfo_tb;
         fail("m_axis_tvalid high while the dsp domain is in reset");
     end else if (n >= dsp_high_edge + 6 && s_axis_tready !== 1'b1) begin
       fail("s_axis_tready low with the dsp domain out of reset");
+    end else if (n < dsp_high_edge + 4 && s_axis_tready === 1'b1) begin
+      fail("s_axis_tready high before the dsp reset release passed its synchronizer and pipeline");
     end
   endtask
 
@@ -377,16 +400,16 @@ module masbate_cfo_tb;
     logic [24:0] user;
     logic last;
     int overhead;
-    while (east_i < east_n && n >= op_cycle[east_list[east_i]] + op_a[east_list[east_i]]) begin
+    while (east_i < east_n && n >= east_cycle(east_list[east_i]) + op_a[east_list[east_i]]) begin
       east_i = east_i + 1;
       east_cut_seen = 1'b0;
     end
     expected = 1'b0;
     k = 0;
     op = 0;
-    if (east_i < east_n && n >= op_cycle[east_list[east_i]]) begin
+    if (east_i < east_n && n >= east_cycle(east_list[east_i])) begin
       op = east_list[east_i];
-      first = op_cycle[op];
+      first = east_cycle(op);
       k = n - first;
       expected = 1'b1;
       if (op_c[op] != 0 && n >= op_c[op]) begin
@@ -416,13 +439,13 @@ module masbate_cfo_tb;
     // figures
     if (m_axis_tvalid === 1'b1 && m_axis_tuser[24] === 1'b1 && first_seen < east_n) begin
       op = east_list[first_seen];
-      overhead = int'(n) - int'(op_x[op][31:0]) - 2 * int'(op_x[op][47:32]);
+      overhead = int'(n) - int'(op_x[op][30:0]) - (op_x[op][31] ? follow_shift : 0) - 2 * int'(op_x[op][47:32]);
       if (overhead > overhead_worst)
         overhead_worst = overhead;
       first_seen = first_seen + 1;
     end
-    if (east_n > 0 && m_axis_tvalid === 1'b1 && n >= op_cycle[east_list[0]]
-        && n < op_cycle[east_list[east_n-1]] + op_a[east_list[east_n-1]])
+    if (east_n > 0 && m_axis_tvalid === 1'b1 && n >= east_cycle(east_list[0])
+        && n < east_cycle(east_list[east_n-1]) + op_a[east_list[east_n-1]])
       sustained_words = sustained_words + 1;
   endtask
 
@@ -712,10 +735,12 @@ module masbate_cfo_tb;
       if (mac_grant_ready !== 1'b0)
         fail("mac_grant_ready high while a grant FIFO side is in reset");
     end
+    later = (mac_high_mac > dsp_high_mac) ? mac_high_mac : dsp_high_mac;
+    if (mac_rst_n && dsp_rst_n && mac_cycle < later + 3 && mac_grant_ready === 1'b1)
+      fail("mac_grant_ready high before the reset release passed its synchronizer and pipeline");
     if (grant_op < 0)
       return;
     op = grant_op;
-    later = (mac_high_mac > dsp_high_mac) ? mac_high_mac : dsp_high_mac;
     if (mac_grant_ready === 1'b1) begin
       if (op_a[op][1] && edge_count + 1 < op_b[op])
         fail($sformatf("grant taken at edge %0d while the FIFO should be full", edge_count + 1));
@@ -726,6 +751,14 @@ module masbate_cfo_tb;
           fail("grant not taken within 8 mac cycles after reset");
         else
           $display("NOTE held grant taken %0d mac cycles after the later reset rose", mac_cycle - later + 1);
+      end
+      if (op_a[op][3]) begin
+        lead_seen = 1'b1;
+        follow_shift = int'(edge_count + 1) - int'(op_b[op]);
+        $display("NOTE lead grant taken before edge %0d, %0d edges from its nominal edge", edge_count + 1,
+                 follow_shift);
+        if (follow_shift > 24 || follow_shift < -24)
+          fail($sformatf("lead grant taken %0d edges from its nominal edge", follow_shift));
       end
       if (op_c[op][11]) begin
         post_reset_count = op_c[op][7:0];
