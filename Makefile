@@ -1,0 +1,107 @@
+DESIGN := masbate_cfo
+THREADS ?= 8
+N_ENGINES ?=
+BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
+
+LOG_DIR := $(BUILD_DIR)/logs
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# ABC keeps a cache of merged libraries in TMPDIR whose content depends on the order of the files.
+# A cache of our own keeps one built from another order out of this flow.
+export TMPDIR := $(abspath $(BUILD_DIR))/tmp
+export TERM := xterm
+export QT_QPA_PLATFORM := offscreen
+export BUILD_DIR THREADS N_ENGINES RTL_FILES
+
+.PHONY: all synth synth-modules floorplan pdn place report check check-floorplan check-floorplan-fails ci-place early clean FORCE
+
+all: report check-floorplan
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/placed.odb
+report: $(BUILD_DIR)/reports/summary.txt
+
+# STAMPS
+# A stage reruns when the content of its inputs changes, not their dates: its stamp holds their hash
+# and is rewritten only when that changes.
+define stamp
+	@mkdir -p $(@D) $(LOG_DIR) $(TMPDIR)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+$(BUILD_DIR)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/setup.tcl flow/synth.tcl,N_ENGINES=$(N_ENGINES))
+
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl)
+
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/place.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/report.stamp: $(BUILD_DIR)/placed.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/report.tcl $(SDC_FILES))
+
+# STAGES
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
+	yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.stamp
+	$(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.stamp
+	$(OPENROAD) -log $(LOG_DIR)/pdn.log flow/pdn.tcl
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp
+	$(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl
+
+$(BUILD_DIR)/reports/summary.txt: $(BUILD_DIR)/report.stamp
+	$(OPENROAD) -log $(LOG_DIR)/report.log flow/report.tcl
+
+synth-modules: $(BUILD_DIR)/synth.stamp
+	SYNTH_MODULES=1 yosys -q -l $(LOG_DIR)/synth_modules.log -c flow/synth.tcl
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/placed.odb
+	$(OPENROAD) -log $(LOG_DIR)/check_floorplan.log flow/check_floorplan.tcl
+
+# The check must fail on a placed database with one macro moved and one pin on the wrong side.
+check-floorplan-fails: $(BUILD_DIR)/placed.odb
+	$(OPENROAD) -log $(LOG_DIR)/spoil_floorplan.log flow/spoil_floorplan.tcl
+	! CHECK_DB=$(BUILD_DIR)/spoiled.odb CHECK_REPORT=$(BUILD_DIR)/reports/check_floorplan_spoiled.txt \
+		$(OPENROAD) -log $(LOG_DIR)/check_floorplan_spoiled.log flow/check_floorplan.tcl
+
+# The same check on the globally placed database that CI builds.
+check-floorplan-fails-global: $(BUILD_DIR)/global.odb
+	SPOIL_DB=$(BUILD_DIR)/global.odb $(OPENROAD) -log $(LOG_DIR)/spoil_floorplan.log flow/spoil_floorplan.tcl
+	! CHECK_DB=$(BUILD_DIR)/spoiled.odb CHECK_REPORT=$(BUILD_DIR)/reports/check_floorplan_spoiled.txt \
+		$(OPENROAD) -log $(LOG_DIR)/check_floorplan_spoiled.log flow/check_floorplan.tcl
+
+# TESTS
+check:
+	THREADS=$(THREADS) bash tests/check.sh
+
+# CI: the flow through global placement, then the constraint, macro, supply and floorplan checks.
+$(BUILD_DIR)/global.odb: $(BUILD_DIR)/place.stamp
+	GLOBAL_ONLY=1 $(OPENROAD) -log $(LOG_DIR)/global.log flow/place.tcl
+
+ci-place: $(BUILD_DIR)/global.odb
+	CHECK_DB=$(BUILD_DIR)/pdn.odb CHECK_REPORT=$(BUILD_DIR)/reports/check_floorplan_pdn.txt \
+		$(OPENROAD) -log $(LOG_DIR)/check_floorplan_pdn.log flow/check_floorplan.tcl
+	MODE=func $(OPENROAD) -log $(LOG_DIR)/ci_func.log flow/ci_checks.tcl
+	MODE=shift $(OPENROAD) -log $(LOG_DIR)/ci_shift.log flow/ci_checks.tcl
+
+# Sign-off's own early judgement of the constraints and taps on the same database.
+early: $(BUILD_DIR)/global.odb
+	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD_DIR)/signoff_early -j $(THREADS)
+
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,12 @@
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 10 [get_ports -filter "direction == output" {mac_grant_* s_axil_* cfg_clk_out}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a single typical view, so its own delays carry twice the margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]

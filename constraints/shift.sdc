@@ -1,0 +1,34 @@
+# CLOCKS
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Shift mode holds test_mode and scan_en high, so scan_clk reaches all three trees and every scan flop shifts.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
+source /opt/signoff/sdc.tcl
+
+# SCAN_CLK: SCAN PORTS
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
+
+# SCAN_CLK: FUNCTIONAL PORTS
+set stream_inputs [get_ports -filter "direction == input" {s_axis_* mac_grant_* s_axil_*}]
+set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* mac_grant_* s_axil_* cfg_clk_out}]
+set_input_delay {*}$scan_outside -max 2000 $stream_inputs
+set_input_delay {*}$scan_outside -min 0 $stream_inputs
+set_output_delay {*}$scan_outside -max 2000 $stream_outputs
+set_output_delay {*}$scan_outside -min 0 $stream_outputs
+
+# RESETS
+# The resets assert asynchronously and are released through the reset synchronizers, which shift
+# does not touch, so their wires get a bound of one dsp cycle and no hold check.
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports {dsp_rst_n cfg_rst_n mac_rst_n}]
+set_false_path -hold -from [get_ports {dsp_rst_n cfg_rst_n mac_rst_n}]
