@@ -11,16 +11,16 @@ module cfo_coarse (
 );
 
   // CONTROL PIPELINE
-  reg [4:0] start_delay;
+  reg [5:0] start_delay;
   reg [18:0] last_delay;
 
   always @(posedge clk) begin
     if (rst) begin
-      start_delay <= 5'd0;
+      start_delay <= 6'd0;
       last_delay <= 19'd0;
       seed_valid <= 1'b0;
     end else begin
-      start_delay <= {start_delay[3:0], start};
+      start_delay <= {start_delay[4:0], start};
       last_delay <= {last_delay[17:0], last};
       seed_valid <= last_delay[18];
     end
@@ -32,7 +32,8 @@ module cfo_coarse (
   // product has |p| <= 2^15, so |q| <= 2^16 and |r| stays within 2^16 + 2.
   // Each square splits its operand into high and low parts, p = p_high 2^9 + p_low. The
   // squared parts use a^2 - b^2 = (a + b)(a - b), and the real and imaginary middle terms
-  // share the product middle_shared. The part sums are formed one stage early.
+  // share the product middle_shared. The part sums of the first square are formed with
+  // the lag-one product, those of the second square in a stage of their own.
   wire [18*4-1:0] lane_real;
   wire [18*4-1:0] lane_imag;
 
@@ -95,13 +96,21 @@ module cfo_coarse (
         middle_imag <= real_high * low_difference;
       end
 
-      // first square, rounded, and part sums
+      // first square, rounded
       wire signed [32:0] square_total = (square_high <<< 18) + (middle_shared <<< 10)
                                       - (middle_real <<< 10) + square_low;
       wire signed [31:0] cross_total = (cross_high <<< 18) + (middle_shared <<< 9)
                                      - (middle_imag <<< 9) + cross_low;
-      wire signed [17:0] square_real = square_total[31:14];
-      wire signed [17:0] square_imag = cross_total[30:13];
+
+      reg signed [17:0] square_real;
+      reg signed [17:0] square_imag;
+
+      always @(posedge clk) begin
+        square_real <= square_total[31:14];
+        square_imag <= cross_total[30:13];
+      end
+
+      // second square, part sums
       wire signed [8:0] square_real_high = square_real[17:9];
       wire signed [8:0] square_imag_high = square_imag[17:9];
       wire signed [9:0] square_real_low = {1'b0, square_real[8:0]};
@@ -184,8 +193,8 @@ module cfo_coarse (
   reg signed [29:0] sum_imag;
 
   always @(posedge clk) begin
-    sum_real <= (start_delay[4] ? 30'sd0 : sum_real) + real_0 + real_1 + real_2 + real_3;
-    sum_imag <= (start_delay[4] ? 30'sd0 : sum_imag) + imag_0 + imag_1 + imag_2 + imag_3;
+    sum_real <= (start_delay[5] ? 30'sd0 : sum_real) + real_0 + real_1 + real_2 + real_3;
+    sum_imag <= (start_delay[5] ? 30'sd0 : sum_imag) + imag_0 + imag_1 + imag_2 + imag_3;
   end
 
   // CORDIC START AND ITERATION 0
@@ -213,7 +222,7 @@ module cfo_coarse (
   reg [23:0] z_start;
 
   always @(posedge clk) begin
-    if (last_delay[5]) begin
+    if (last_delay[6]) begin
       x_start <= (sum_real ^ {30{real_negative}}) + (sum_imag ^ {30{imag_negative}})
                + real_negative + imag_negative;
       y_start <= start_positive ? imag_less_real : real_less_imag;
@@ -229,9 +238,9 @@ module cfo_coarse (
     24'd1238021
   };
 
-  // Bit i registers the result of iteration i. Iterations 1 to 9 get a stage each and
-  // 10 to 15 share stages in pairs, which fills the 20-cycle latency exactly.
-  localparam [15:1] REGISTER_AFTER = 15'b101_0101_1111_1111;
+  // Bit i registers the result of iteration i. Iterations 1 to 7 get a stage each and
+  // 8 to 15 share stages in pairs, which fills the 20-cycle latency exactly.
+  localparam [15:1] REGISTER_AFTER = 15'b101_0101_0111_1111;
 
   wire [28*16-1:0] x_chain;
   wire [30*16-1:0] y_chain;                    // entry i holds y in its low 30 - i bits
