@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per run of the flow. Placement runs use ideal clocks, so the hold
+column shows the unrepaired fast-corner figure and overflow and DRC count do
+not exist yet. Slacks are at SS (setup) and FF (hold) in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - placed cells
+   * - 001
+     - ``N_ENGINES = 4``, first complete RTL
+     - placement
+     - -0.0
+     - 0
+     - -19.9
+     - not routed
+     - not routed
+     - 14,880
+     - 115,750
+   * - 002
+     - ``N_ENGINES = 2``
+     - placement
+     - -367.9
+     - -20,033
+     - -19.7
+     - not routed
+     - not routed
+     - 13,103
+     - 102,679
+   * - 003
+     - ``N_ENGINES = 2``, commit 27f8c55
+     - placement
+     - -36.5
+     - -251.6
+     - -19.9
+     - not routed
+     - not routed
+     - 13,066
+     - 102,280
+
+Records: 001 to 003 in ``placement.rst``.
