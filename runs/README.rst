@@ -49,4 +49,15 @@ not exist yet. Slacks are at SS (setup) and FF (hold) in ``func``.
      - 13,066
      - 102,280
 
-Records: 001 to 003 in ``placement.rst``.
+   * - 004
+     - ``N_ENGINES = 2``, commit 0cba086
+     - placement
+     - +8.9 (met)
+     - 0
+     - -20.5
+     - not routed
+     - not routed
+     - 12,966
+     - 100,786
+
+Records: 001 to 004 in ``placement.rst``.

@@ -70,10 +70,56 @@ paths are the first squaring of the coarse estimator's fourth lane::
 
     u_coarse.fourth_power[3].high_sum[6]/D (SDFHx1_ASAP7_75t_L)  886.22  922.72  -36.50 (VIOLATED)
 
-That stage adds the two halves of a 17-bit product before the next
-multiply, and it is the first RTL change to make. The core is
+That stage took the first square's rounding and the part sums of the second
+square in one cycle. The core is
 240.03 x 184.68 um (aspect 1.30). The placement estimate of static IR drop at
 the typical corner is 2.26% on VDD and 2.99% on VSS, against the limit of 3%,
 so the power grid needs more margin before routing.
+
+Run 004: first square registered
+--------------------------------
+
+The rounded first square of the coarse estimator got a register of its own,
+and its control pipeline one more stage, so the seed still comes 20 cycles
+after the last head word and the bench passes unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 003
+     - run 004
+   * - SS setup worst slack (ps)
+     - -36.5
+     - +8.9
+   * - SS setup TNS (ps)
+     - -251.6
+     - 0
+   * - FF hold WNS, unrepaired (ps)
+     - -19.9
+     - -20.5
+   * - placed cells
+     - 102,280
+     - 100,786
+   * - SLVT share
+     - 1.8%
+     - 1.6%
+   * - core (um)
+     - 240.03 x 184.68
+     - 239.65 x 184.41
+   * - static IR drop estimate, VDD and VSS
+     - 2.26% and 2.99%
+     - 1.80% and 1.71%
+
+The worst endpoints are still in the coarse estimator's first square, now
+with positive slack::
+
+    u_coarse.fourth_power[1].high_difference[5]/D (SDFHx1_ASAP7_75t_L)  885.93  877.06    8.87 (MET)
+
+The floorplan check passes on the placed database (54.0% at the floorplan,
+aspect 1.30, channels 26.5 um). The hold misses at FF come from ideal clocks
+and no hold repair, which the clock-tree stage adds. The IR-drop figures are
+the flow's own estimate at placement, and the two runs differ mainly in the
+activity estimate, so neither is a sign-off figure.
 
 Not run: clock trees, hold repair, routing and every check that needs them.

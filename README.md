@@ -10,11 +10,11 @@ signed off at 1.0625 GHz in a functional and a scan-shift mode.
 
 ![placed design](runs/placed.png)
 
-The picture is the placed design of run 003 (eight SRAMs along the south
+The picture is the placed design of run 004 (eight SRAMs along the south
 edge in back-to-back pairs, the monitor keep-out north of centre).
 
 **Status: not signed off.** The design is placed; clock trees, routing and
-sign-off are not built yet. The figures below come from commit `27f8c55`.
+sign-off are not built yet. The figures below come from commit `0cba086`.
 
 ## Targets
 
@@ -23,16 +23,16 @@ sign-off are not built yet. The figures below come from commit `27f8c55`.
 | throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | bench `test=workload` |
 | first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | bench, all runs |
 | NCO phase to next update | at most 10 cycles | 8 | `tests/run_loop_engine.sh` |
-| setup at SS, `func`, placed, ideal clocks | 0 at sign-off; within 5% of the period (47 ps) at placement | -36.5 ps (TNS -251.6 ps) | run 003 |
-| hold at FF, placed, ideal clocks | 0 | -19.9 ps, not repaired yet | run 003 |
+| setup at SS, `func`, placed, ideal clocks | 0 at sign-off; within 5% of the period (47 ps) at placement | +8.9 ps worst slack, TNS 0 | run 004 |
+| hold at FF, placed, ideal clocks | 0 | -20.5 ps, not repaired yet | run 004 |
 | setup and hold, both modes, routed | 0 | not built yet | |
 | hold-fix cells | at most 10% of cell area | not built yet | |
 | skew per domain | 80 ps | not built yet | |
 | insertion delay | 350 ps, 420 ps for cfg_clk | not built yet | |
-| SLVT share of cells | at most 25% | 1.8% (placed) | run 003 |
-| static IR drop per rail, 3.5 mW per SRAM | 3% | 2.26% VDD, 2.99% VSS (placement estimate, typical corner) | run 003 |
-| placed standard cells | about 50,000 | 102,280 at `N_ENGINES = 2` | run 003 |
-| utilization at floorplan | 54% | 54.0% (core 240.03 x 184.68 um) | run 003 |
+| SLVT share of cells | at most 25% | 1.6% (placed) | run 004 |
+| static IR drop per rail, 3.5 mW per SRAM | 3% | 1.80% VDD, 1.71% VSS (placement estimate, typical corner) | run 004 |
+| placed standard cells | about 50,000 | 100,786 at `N_ENGINES = 2` | run 004 |
+| utilization at floorplan | 54% | 54.0% (core 239.65 x 184.41 um) | run 004 |
 | bench runs | 12 pass | 12 pass | `signoff --only bench` |
 | line and branch coverage | 90% | 99.9% and 99.8% | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` |
