@@ -10,17 +10,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD-CELL GRID
-# Sized for a static drop under 3% per rail with 3.5 mW in each SRAM, fed from bumps on a 50 um pitch:
-# M5 and M6 as in the kit's grid, M7 at 0.544 um and M8 and M9 at 1.6 um, all on a 12.96 um pitch.
-# With M8 and M9 on twice that pitch the worst cell saw 4.5%. The block's supply pins are the M9 straps.
+# Sized for a static drop under 3% per rail with 3.5 mW in each SRAM, fed from 10 um bumps on a 50 um
+# pitch: M5 and M6 as in the kit's grid, M7 at 0.544 um on a 6.48 um pitch, and M8 and M9 at 1.6 um on
+# an 8.64 um pitch, closer than a bump is wide, so that every bump lands on straps of both nets. At the
+# first placement this gave 1.6% on either rail, against 2.3% and 3.0% with M7, M8 and M9 at 12.96 um.
+# The block's supply pins are the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 12.96 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 6.48 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 8.64 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 8.64 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
