@@ -50,7 +50,7 @@ not exist yet. Slacks are at SS (setup) and FF (hold) in ``func``.
      - 102,280
 
    * - 004
-     - ``N_ENGINES = 2``, commit 0cba086
+     - ``N_ENGINES = 2``, commit e968bb3
      - placement
      - +8.9 (met)
      - 0

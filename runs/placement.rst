@@ -118,8 +118,8 @@ with positive slack::
 
 The floorplan check passes on the placed database (54.0% at the floorplan,
 aspect 1.30, channels 26.5 um). The hold misses at FF come from ideal clocks
-and no hold repair, which the clock-tree stage adds. The IR-drop figures are
-the flow's own estimate at placement, and the two runs differ mainly in the
-activity estimate, so neither is a sign-off figure.
+and no hold repair, which the clock-tree stage adds. Run 004 also has the closer M7 to M9 straps of the power grid, which took
+the placement estimate of static drop from 2.26% and 2.99% to 1.80% and
+1.71%. These are the flow's own estimates, not sign-off figures.
 
 Not run: clock trees, hold repair, routing and every check that needs them.

@@ -14,7 +14,7 @@ The picture is the placed design of run 004 (eight SRAMs along the south
 edge in back-to-back pairs, the monitor keep-out north of centre).
 
 **Status: not signed off.** The design is placed; clock trees, routing and
-sign-off are not built yet. The figures below come from commit `0cba086`.
+sign-off are not built yet. The figures below come from commit `e968bb3`.
 
 ## Targets
 
