@@ -27,7 +27,7 @@ handled the same way.
        ``w_0 + H + 26``, D at ``w_0 + 2H + 44``. The latency table was derived
        again, giving the first word at ``2H + 56``.
      - RTL assertion in the ring (no bank takes two accesses in a cycle),
-       exercised by the bench's workload (``H = 512``) and short-head
+       exercised by the bench's ``workload`` (``H = 512``) and short-head
        (``H = 32``) runs at minimum spacing; ``first_word_overhead`` in every
        run
    * - R2
@@ -40,7 +40,7 @@ handled the same way.
        and identifiers only. Matching by burst number (R10) replaced matching
        in plain order.
      - Bench runs ``grants`` (queued grants, a burst with no grant) and
-       ``reset_dsp`` (dsp reset alone, then normal traffic)
+       ``dsp_reset`` (dsp reset alone, then normal traffic)
    * - R3
      - With ``H = 512`` in flight, software disabled the block, wrote
        ``H = 32`` and enabled it again. The next burst's F and B streams landed
@@ -50,7 +50,7 @@ handled the same way.
      - The dsp side keeps a working copy of enable and head length, loaded
        only at idle. ``STATUS.change_pending`` shows a waiting change, and
        bursts marked meanwhile are dropped and counted.
-     - Bench runs ``reset_cfg`` (head-length change and cfg reset with bursts
+     - Bench runs ``cfg_reset`` (head-length change and cfg reset with bursts
        in flight, bursts intact)
    * - R4
      - The dsp reset held the divider, so cfg_clk stopped. An AXI4-Lite read
@@ -59,14 +59,14 @@ handled the same way.
      - medium
      - The divider never stops (R11). dsp-side status reads return reset
        values during a dsp reset.
-     - Bench run ``reset_dsp`` (register access during and right after a dsp
+     - Bench run ``dsp_reset`` (register access during and right after a dsp
        reset)
    * - R5
      - A dsp reset in mid-burst left the East stream without TLAST, so
        carrier recovery joined stale words to the next burst.
      - medium
      - ``m_axis_tuser[24]`` marks the first word of every burst.
-     - Bench run ``reset_dsp`` (flag on the burst after a cut one)
+     - Bench run ``dsp_reset`` (flag on the burst after a cut one)
    * - R6
      - As a balanced leaf of the dsp tree the divider's clock arrives at about
        300 ps. Its clock-to-output (71 ps), the cfg mux (39 ps) and a two-level
@@ -124,8 +124,8 @@ handled the same way.
      - The joint reset is synchronized into dsp_clk by free-running flops,
        and its rising edge clears the divider once through its D input. The
        divider never stops.
-     - Bench runs ``reset_min`` (resets alone and together at minimum
-       length) and ``reset_dsp``
+     - Bench runs ``resets`` (resets alone and together at minimum
+       length) and ``dsp_reset``
    * - R12
      - The cfg synchronizer's output fell just before a cfg_clk edge and
        reached the register flops inside their setup window. Bit 6 of ``H``
@@ -134,7 +134,7 @@ handled the same way.
      - high
      - Each synchronizer is followed by two plain flops, and functional logic
        resets synchronously from the last one, so assertion is also clocked.
-     - Bench run ``reset_cfg``; crossing check at sign-off
+     - Bench run ``cfg_reset``; crossing check at sign-off
    * - R13
      - At ``H = 32`` results can come 60 ns apart, and software needs several
        reads for one result. It read burst 7's identifiers, burst 8's result

@@ -551,8 +551,10 @@ Floorplan
 
 The core is sized from the scan-inserted netlist at 54% utilization, counted
 as standard cells, taps and macros over the core area, with an aspect ratio of
-about 1.3 (wider than tall). The figures below are the plan's; the floorplan
-run replaces them with the measured ones.
+about 1.3 (wider than tall). The plan's figures are below. Placement run 004, with the scan-inserted
+netlist at two engines (12,549 um2 of cells and 148 um2 of taps), gives a
+core of 239.65 x 184.41 um (44,195 um2, aspect 1.30) at 54.0%, with
+channels of 26.5 um.
 
 - Macros: eight ``fakeram_256x128`` of 16.72 x 84 um (11,236 um2 in all),
   with all pins on one vertical M4 edge, so they cannot be turned a quarter.
