@@ -27,7 +27,7 @@ handled the same way.
        ``w_0 + H + 26``, D at ``w_0 + 2H + 44``. The latency table was derived
        again, giving the first word at ``2H + 56``.
      - RTL assertion in the ring (no bank takes two accesses in a cycle),
-       exercised by the bench's ``workload`` (``H = 512``) and short-head
+       exercised by the bench's ``workload`` (``H = 512``) and ``short``
        (``H = 32``) runs at minimum spacing; ``first_word_overhead`` in every
        run
    * - R2
