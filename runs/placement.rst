@@ -30,12 +30,16 @@ the grant FIFO's entries::
     u_capture.slot_long[1]/D (SDFHx1_ASAP7_75t_L)   46062.05 46398.55 -336.50 (VIOLATED)
 
 The required time of 46 us shows that the timer paired a mac_clk edge with a
-dsp_clk edge of the common period, so these crossing paths were timed as if
-the clocks were related. The entries are read only after the synchronized
-write pointer shows them, which gives them two dsp cycles to settle. The
-constraints now bound every path from an entry into the dsp domain to one
-dsp cycle with ``set_max_delay -ignore_clock_latency`` and remove the hold
-check, with that reason written beside the exception.
+dsp_clk edge of their common period, so these crossing paths were timed as
+if the clocks were related. The constraints already bounded every path from
+a grant entry into the dsp domain to one dsp cycle, with
+``set_max_delay -ignore_clock_latency`` and no hold check. The exception
+matched nothing, though: after synthesis the entry flops carried the name of
+a port alias (``grant_slots``) instead of ``u_grant_fifo.entries``. The
+synthesis script now marks each register's own wire so that flops keep
+their register names, and the exception applies again. The entries are read
+only after the synchronized write pointer shows them, which is the reason
+written beside the exception.
 
 Run 003: two engines
 --------------------
