@@ -474,7 +474,11 @@ register port therefore keeps running through a dsp reset alone.
 
 Clock gates (``cfo_clock_gate``, the kit's ICG) stop the coarse estimator,
 each loop engine and the derotator while they have no burst. Their test
-enable is ``scan_en``.
+enable is ``scan_en``. A gate's clock pin sits near the root of the tree, so
+its enable must settle about 250 ps earlier than a register's data. The
+coarse gate therefore opens on every marked word, before the accept decision,
+and on every head word. The extra cycles change nothing, because the
+estimator's control runs on its own delay lines.
 
 Resets
 ------

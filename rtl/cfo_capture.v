@@ -20,7 +20,7 @@ module cfo_capture (
     output wire         burst_start,
     output reg          burst_accepted,   // burst_start one cycle later
     output reg  [63:0]  burst_grant,      // valid with burst_accepted
-    output wire         head_valid,
+    output wire         head_load,        // a head word or a marked word, without the accept decision
     output wire         head_last,
     output reg          drop_no_grant,
     output reg          drop_spacing,
@@ -230,7 +230,7 @@ module cfo_capture (
   // RING WRITE AND HEAD
   assign word_write = burst_start || in_burst;
   assign word_load = marked || in_burst;
-  assign head_valid = burst_start || head_left != 10'd0;
+  assign head_load = marked || head_left != 10'd0;
   assign head_last = head_left == 10'd1;
 
 endmodule

@@ -15,7 +15,7 @@ module cfo_sequencer #(
     output reg                     idle,
     input  wire                    burst_accepted,   // one cycle after the accept decision
     input  wire [63:0]             burst_grant,
-    input  wire                    head_valid,
+    input  wire                    head_load,
     input  wire                    head_last,
     input  wire [10:0]             ring_cycle,
     output reg                     replay_valid,
@@ -166,6 +166,9 @@ module cfo_sequencer #(
   // CLOCK ENABLES
   // Each gated unit keeps its clock for its pipeline depth after its last
   // input, so that its valid pulse returns to zero, and always during reset.
+  // The coarse gate opens on every marked word, ahead of the accept decision,
+  // whose logic is too deep for the gate's early clock. Extra cycles are
+  // harmless, since the estimator's control runs on its own delay lines.
   reg [4:0] coarse_hold;
   reg [3:0] engine_hold;
   reg [2:0] derotator_hold;
@@ -194,7 +197,7 @@ module cfo_sequencer #(
     end
   end
 
-  assign coarse_enable = rst || head_valid || coarse_hold != 5'd0;
+  assign coarse_enable = rst || head_load || coarse_hold != 5'd0;
   assign engine_enable = rst || replay_arrive || engine_hold != 4'd0;
   assign derotator_enable = rst || derotate_arrive || derotator_hold != 3'd0;
 

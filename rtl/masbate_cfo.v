@@ -164,7 +164,7 @@ module masbate_cfo #(
   wire         burst_start;
   wire         burst_accepted;
   wire [63:0]  burst_grant;
-  wire         head_valid;
+  wire         head_load;
   wire         head_last;
   wire         accept_enabled;
   wire [9:0]   active_head;
@@ -195,7 +195,7 @@ module masbate_cfo #(
       .burst_start   (burst_start),
       .burst_accepted(burst_accepted),
       .burst_grant   (burst_grant),
-      .head_valid    (head_valid),
+      .head_load     (head_load),
       .head_last     (head_last),
       .drop_no_grant (drop_no_grant),
       .drop_spacing  (drop_spacing),
@@ -246,7 +246,7 @@ module masbate_cfo #(
       .idle            (idle),
       .burst_accepted  (burst_accepted),
       .burst_grant     (burst_grant),
-      .head_valid      (head_valid),
+      .head_load       (head_load),
       .head_last       (head_last),
       .ring_cycle      (ring_cycle),
       .replay_valid    (replay_valid),
