@@ -15,7 +15,7 @@ export TERM := xterm
 export QT_QPA_PLATFORM := offscreen
 export BUILD_DIR THREADS N_ENGINES RTL_FILES
 
-.PHONY: all synth synth-modules floorplan pdn place report check check-floorplan check-floorplan-fails ci-place early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn place report stitch cts repair route final gds final-report signoff check check-floorplan check-floorplan-fails ci-place early clean FORCE
 
 all: report check-floorplan
 
@@ -24,6 +24,12 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/placed.odb
 report: $(BUILD_DIR)/reports/summary.txt
+stitch: $(BUILD_DIR)/scan.odb
+cts: $(BUILD_DIR)/cts.odb
+repair: $(BUILD_DIR)/repaired.odb
+route: $(BUILD_DIR)/routed.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 
 # STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: its stamp holds their hash
@@ -49,6 +55,24 @@ $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb FORCE
 $(BUILD_DIR)/report.stamp: $(BUILD_DIR)/placed.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/report.tcl $(SDC_FILES))
 
+$(BUILD_DIR)/stitch.stamp: $(BUILD_DIR)/placed.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl)
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/scan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/cts.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/repair.stamp: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/repair.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/repaired.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/route.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/routed.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/finish.tcl)
+
+$(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,$(BUILD_DIR)/final.def flow/gds.sh)
+
 # STAGES
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
@@ -64,6 +88,43 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/place.stamp
 
 $(BUILD_DIR)/reports/summary.txt: $(BUILD_DIR)/report.stamp
 	$(OPENROAD) -log $(LOG_DIR)/report.log flow/report.tcl
+
+$(BUILD_DIR)/scan.odb: $(BUILD_DIR)/stitch.stamp
+	$(OPENROAD) -log $(LOG_DIR)/stitch.log flow/stitch.tcl
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
+	$(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl
+
+# Hold in shift mode is repaired in a session of its own, on the functionally repaired database.
+$(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repair.stamp
+	REPAIR_MODE=func $(OPENROAD) -log $(LOG_DIR)/repair_func.log flow/repair.tcl
+	REPAIR_MODE=shift $(OPENROAD) -log $(LOG_DIR)/repair_shift.log flow/repair.tcl
+	cat $(BUILD_DIR)/reports/hold_cells_func.txt $(BUILD_DIR)/reports/hold_cells_shift.txt | sed '/^$$/d' \
+		> $(BUILD_DIR)/reports/hold_cells.txt
+
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.stamp
+	$(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+	$(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
+	bash flow/gds.sh $(BUILD_DIR)
+
+# SIGN-OFF
+# Every result from the committed files to GDS, then the sign-off command and the project's own checks.
+# All of them run even when one fails, and the target fails if any did.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
+final-report: $(BUILD_DIR)/final.odb
+	MODE=func $(OPENROAD) -log $(LOG_DIR)/final_report_func.log flow/final_report.tcl
+	MODE=shift $(OPENROAD) -log $(LOG_DIR)/final_report_shift.log flow/final_report.tcl
+
+signoff: $(BUILD_DIR)/final.gds final-report
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	THREADS=$(THREADS) bash tests/project_checks.sh || status=1; \
+	exit $$status
 
 synth-modules: $(BUILD_DIR)/synth.stamp
 	SYNTH_MODULES=1 yosys -q -l $(LOG_DIR)/synth_modules.log -c flow/synth.tcl

@@ -15,6 +15,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan flops keep their SI checks whatever SE holds, so the chain paths would be timed here too, across
+# the asynchronous mac_clk at the lockup latches among them. With scan_en at 0 no scan flop takes SI,
+# so no chain path carries data in this mode. Shift mode times them.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+
 source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 

@@ -6,11 +6,11 @@ read_kit_lefs
 read_kit_libs [list $main_vt] SS
 read_verilog $build_dir/synth.v
 link_design $design
-read_sdc $root_dir/constraints/func.sdc
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 source $flow_dir/scan.tcl
+read_sdc $root_dir/constraints/func.sdc
 
 # CORE SIZE
 # The core holds the scan-inserted cells, the taps and the macros at the target utilization. Taps follow

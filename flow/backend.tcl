@@ -1,0 +1,37 @@
+# SCAN CHAINS
+set scan_chain_count 16
+set scan_domain_order {mac cfg dsp}
+set clock_muxes {dsp u_clocks.u_dsp_mux.u_cell cfg u_clocks.u_cfg_mux.u_cell mac u_clocks.u_mac_mux.u_cell}
+set scan_port_buffer BUFx4_ASAP7_75t_L
+set lockup_latch DLLx1_ASAP7_75t_L
+
+# CLOCK TREES
+set clock_wire_layer M5              ;# 19 ohm/um against the kit's 51 ohm/um estimate
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_mux_cell AO22x2_ASAP7_75t_SL
+set clock_balance_tolerance 15.0     ;# ps between the mean dsp and cfg leaves
+set clock_cluster_size 20
+set clock_cluster_diameter 30        ;# um
+set branch_move_limit 20.0           ;# um between a tree buffer and the middle of its loads
+set divider_instance u_clocks.divider
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead 70.0             ;# ps at the slow corner, about 40 ps at the fast one
+set sram_clock_tolerance 15.0        ;# ps
+set sram_buffer_delay 25.0           ;# ps, first guess of the buffer and its wire
+set divider_cell DFFHQNx2_ASAP7_75t_SL
+set tap_wire_delay 0.2               ;# ps per um, to move the divider tap
+
+# TIMING REPAIR
+set hold_margin 5.0                  ;# ps, kept for the extracted parasitics
+
+# ROUTING
+set layer_adjustment 0.25
+# Each flavour needs fill of its own implant, so that a gap between SLVT cells is filled with SLVT.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

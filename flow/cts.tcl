@@ -1,0 +1,331 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set ::clock_tree_built 0
+read_stage $build_dir/scan.odb $repair_vts SS
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+
+# CLOCK CELLS
+# The wrappers hold the smallest clock gate and the LVT mux. Each gate drives the root of a tree of up
+# to 2,600 registers, so it is sized up, and the muxes take the fast flavour.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        $inst swapMaster [$db findMaster $clock_gate_cell]
+    }
+    if {[string match u_clocks.u_*_mux.u_cell [$inst getName]]} {
+        $inst swapMaster [$db findMaster $clock_mux_cell]
+    }
+}
+
+# The cfg leaves hang behind the divider, its inverter and its buffer: those take the fast flavour too.
+set divider [$block findInst $divider_instance]
+set divider_output [[$divider findITerm QN] getNet]
+foreach iterm [$divider_output getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $divider && [$iterm isInputSignal]} {
+        $inst swapMaster [$db findMaster [string map {_75t_L _75t_SL} [[$inst getMaster] getName]]]
+    }
+}
+$divider swapMaster [$db findMaster $divider_cell]
+set divider_buffer [$block findInst u_clocks.u_divider_buffer]
+$divider_buffer swapMaster [$db findMaster [string map {_75t_L _75t_SL} [[$divider_buffer getMaster] getName]]]
+
+# SRAM CLOCK PINS
+# They join the dsp tree after it is built, at a point chosen against their bank registers.
+foreach inst [sorted_macros] {
+    [$inst findITerm clk] disconnect
+}
+
+# TREES
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+
+# BRANCH BUFFERS
+# Branch points that fall on the macro row are legalized into a channel, up to 100 um from the leaves
+# they drive, which made those leaves 80 ps late. Each tree buffer moves back to the middle of its loads,
+# and legalization then puts it on the nearest free row.
+proc load_centre {inst} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [lrange [$iterm getAvgXY] end-1 end] load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+            incr count
+        }
+    }
+    return [expr {$count ? [list [expr {round($x / $count)}] [expr {round($y / $count)}]] : ""}]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set centre [load_centre $inst]
+    if {$centre eq ""} {
+        continue
+    }
+    lassign $centre centre_x centre_y
+    lassign [$inst getLocation] x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) > $branch_move_limit * $units} {
+        $inst setLocation $centre_x $centre_y
+        incr moved
+    }
+}
+puts "tree buffers moved to their loads: $moved"
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $root_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Flops and latches of a domain, without the divider and the SRAMs.
+proc register_clock_pins {clock} {
+    global divider_instance macro_master
+    set pins {}
+    foreach register [all_registers -clock $clock] {
+        if {[get_full_name $register] eq $divider_instance || [get_property $register ref_name] eq $macro_master} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $register -filter "is_clock"] {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Nets of the dsp tree from the trunk down, with the arrival at their drivers and the drivers' places.
+proc tree_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+            lappend found {*}[tree_nets $next]
+        }
+    }
+    return $found
+}
+
+proc tap_candidates {trunk} {
+    set candidates {}
+    foreach net [tree_nets $trunk] {
+        set driver [$net getFirstOutput]
+        set inst [$driver getInst]
+        lassign [$inst getLocation] x y
+        set arrival [pin_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
+        lappend candidates [list $net $arrival $x $y]
+    }
+    return $candidates
+}
+
+proc nearest_tap {candidates target x y} {
+    global units tap_wire_delay
+    set best ""
+    set best_cost 1e30
+    foreach candidate $candidates {
+        lassign $candidate net arrival tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($units)}]
+        set cost [expr {abs($arrival + $tap_wire_delay * $distance - $target) + 0.05 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $candidate
+        }
+    }
+    return $best
+}
+
+set trunk [[[$block findInst [dict get $clock_muxes dsp]] findITerm Y] getNet]
+set dsp_pins [register_clock_pins dsp_clk]
+set dsp_arrival [mean_arrival $dsp_pins]
+
+# DIVIDER TAP
+# The tree builder balanced the divider as a dsp leaf. It moves to the trunk, so that the cfg leaves come
+# out level with the dsp leaves, and further down the trunk if they then come out early.
+set divider_clock [[$block findInst $divider_instance] findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect $trunk
+estimate_parasitics -placement
+set cfg_pins [register_clock_pins cfg_clk]
+set cfg_arrival [mean_arrival $cfg_pins]
+set divider_arrival [pin_arrival [get_pins $divider_instance/CLK]]
+set lateness [expr {$dsp_arrival - $cfg_arrival}]
+if {$lateness > $clock_balance_tolerance} {
+    lassign [lrange [$divider_clock getAvgXY] end-1 end] divider_x divider_y
+    set tap [nearest_tap [tap_candidates $trunk] [expr {$divider_arrival + $lateness}] $divider_x $divider_y]
+    $divider_clock disconnect
+    $divider_clock connect [lindex $tap 0]
+    estimate_parasitics -placement
+    set cfg_arrival [mean_arrival $cfg_pins]
+}
+set dsp_arrival [mean_arrival $dsp_pins]
+puts [format "divider tap %s: dsp leaves %.1f ps, cfg leaves %.1f ps" [[$divider_clock getNet] getName] $dsp_arrival $cfg_arrival]
+
+# SRAM CLOCK TAPS
+# Each SRAM is clocked ahead of the registers that drive its inputs, by enough to cover the macro's 50 ps
+# hold at the fast corner without hold buffers on its 138 inputs. The earlier read launch also helps the
+# read networks. A buffer at the SRAM's clock pin hangs on one of the tree nets above those registers.
+# The buffer and its wire are estimated first, then measured, and the tap moves up or down the tree
+# until the lead falls inside the window.
+proc ancestor_nets {pin} {
+    set nets {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $nets
+}
+
+proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    return [pin_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+}
+
+set buffer_master [$db findMaster $sram_clock_buffer]
+set taps {}
+foreach inst [sorted_macros] {
+    set name [$inst getName]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set clock_pins {}
+    foreach register [get_fanin -to $inputs -startpoints_only -only_cells -trace_arcs timing] {
+        set pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {[llength $pin]} {
+            lappend clock_pins $pin
+        }
+    }
+    if {[llength $clock_pins] == 0} {
+        error "no registers drive $name"
+    }
+    set candidates {}
+    foreach pin $clock_pins {
+        foreach net [ancestor_nets $pin] {
+            dict set candidates [$net getName] [list $net [net_arrival $net]]
+        }
+    }
+    set register_arrival [mean_arrival $clock_pins]
+    set offset [expr {$sram_buffer_delay}]
+    dict set taps $name [list $register_arrival [llength $clock_pins] $candidates $offset]
+    dict set bank_clock_pins $name $clock_pins
+
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+    set sram_net [odb::dbNet_create $block ${name}_clock]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm Y] connect $sram_net
+    set clock_iterm [$inst findITerm clk]
+    $clock_iterm connect $sram_net
+    lassign [lrange [$clock_iterm getAvgXY] end-1 end] pin_x pin_y
+    $buffer setLocation [expr {$pin_x - 2 * $units}] $pin_y
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
+for {set round 0} {$round < 4} {incr round} {
+    foreach inst [sorted_macros] {
+        set name [$inst getName]
+        lassign [dict get $taps $name] register_arrival count candidates offset
+        set target [expr {$register_arrival - $sram_clock_lead - $offset}]
+        set best ""
+        set best_error 1e30
+        dict for {net_name candidate} $candidates {
+            set error [expr {abs([lindex $candidate 1] - $target)}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best [lindex $candidate 0]
+            }
+        }
+        set input [[$block findInst ${name}_clock_buffer] findITerm A]
+        $input disconnect
+        $input connect $best
+    }
+    estimate_parasitics -placement
+    set settled 1
+    foreach inst [sorted_macros] {
+        set name [$inst getName]
+        lassign [dict get $taps $name] register_arrival count candidates offset
+        set tap [[[$block findInst ${name}_clock_buffer] findITerm A] getNet]
+        set arrival [pin_arrival [get_pins $name/clk]]
+        set offset [expr {$arrival - [net_arrival $tap]}]
+        dict set taps $name [list $register_arrival $count $candidates $offset]
+        if {abs($register_arrival - $arrival - $sram_clock_lead) > $sram_clock_tolerance} {
+            set settled 0
+        }
+    }
+    if {$settled} {
+        break
+    }
+}
+
+# LEGALIZATION
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORT
+set file [open $report_dir/clock_tree.txt w]
+puts $file [format "dsp leaves  %4d  mean %6.1f ps" [llength $dsp_pins] [mean_arrival $dsp_pins]]
+puts $file [format "cfg leaves  %4d  mean %6.1f ps  divider on %s" [llength $cfg_pins] [mean_arrival $cfg_pins] \
+    [[$divider_clock getNet] getName]]
+set mac_pins [register_clock_pins mac_clk]
+puts $file [format "mac leaves  %4d  mean %6.1f ps" [llength $mac_pins] [mean_arrival $mac_pins]]
+foreach inst [sorted_macros] {
+    set name [$inst getName]
+    set count [llength [dict get $bank_clock_pins $name]]
+    set register_arrival [mean_arrival [dict get $bank_clock_pins $name]]
+    set arrival [pin_arrival [get_pins $name/clk]]
+    puts $file [format "%-24s clock %6.1f ps, %3d registers at %6.1f ps, lead %5.1f ps, tap %s" $name $arrival \
+        $count $register_arrival [expr {$register_arrival - $arrival}] \
+        [[[[$block findInst ${name}_clock_buffer] findITerm A] getNet] getName]]
+}
+close $file
+puts [exec cat $report_dir/clock_tree.txt]
+report_clock_skew > $report_dir/cts_skew.txt
+
+# Arrival at the registers of each domain, in 10 ps bins.
+set file [open $report_dir/clock_arrival.txt w]
+foreach clock {dsp_clk cfg_clk mac_clk} {
+    set bins {}
+    foreach pin [register_clock_pins $clock] {
+        dict incr bins [expr {int([pin_arrival $pin] / 10) * 10}]
+    }
+    foreach bin [lsort -integer [dict keys $bins]] {
+        puts $file [format "%-8s %4d ps %5d" $clock $bin [dict get $bins $bin]]
+    }
+}
+close $file
+
+write_db $build_dir/cts.odb

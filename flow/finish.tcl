@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+set_thread_count $threads
+read_kit_libs $repair_vts SS
+read_db $build_dir/routed.odb
+set block [ord::get_db_block]
+
+# FILL
+# Every free site gets a decap or filler cell. None has a signal pin, so the routing stays as it is.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# VIEWS
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_power.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
