@@ -38,13 +38,21 @@ signoff_partial() {
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in ("PARTIAL", "OPEN"))' "$out/report.json"
 }
 
+# A check shown a known-bad input must fail on it (exit 1), not stop for want of a tool (exit 2).
+fails() {
+  "$@"
+  [ $? -eq 1 ]
+}
+
 # MODEL AND UNIT TESTS
 step model_self_test python3 model/test_model.py
 step cases_current cases_current
 step nco_loop_latency bash tests/run_loop_engine.sh
+step four_state_reset bash tests/run_reset_xcheck.sh
+step four_state_reset_catches_fault fails bash tests/run_reset_xcheck.sh --fault
 
 # FUNCTION
-step signoff_function signoff_partial build/signoff/check-function --only lock,design,bench,mutants
+step signoff_function signoff_partial build/signoff/check-function --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_global_place make ci-place THREADS="$threads"

@@ -1,0 +1,62 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+build=${BUILD_DIR:-build/masbate_cfo}
+log_dir=$build/project_checks
+mkdir -p "$log_dir"
+figures=$build/reports/project_figures.txt
+: > "$figures"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name (log: $log_dir/$name.log)"
+    tail -n 20 "$log_dir/$name.log"
+  fi
+  grep -h '^FIGURE ' "$log_dir/$name.log" >> "$figures"
+}
+
+measure_targets() {
+  MEASURE_DB=$build/final.odb BUILD_DIR=$build \
+    openroad -no_init -no_splash -threads "$threads" -exit flow/measure_targets.tcl
+}
+
+# Each check must also fail on a known-bad input.
+targets_catch_spoiled() {
+  SPOIL_DB=$build/final.odb SPOIL_OUT=$build/spoiled_targets.odb BUILD_DIR=$build \
+    openroad -no_init -no_splash -threads "$threads" -exit flow/spoil_targets.tcl
+}
+
+# A check shown a known-bad input must fail on it (exit 1), not stop for want of a tool (exit 2).
+fails() {
+  "$@"
+  [ $? -eq 1 ]
+}
+
+# THE FINAL NETLIST AND DATABASE
+step scan_shift bash tests/run_scan_shift.sh "$build/final.v" "$build/reports/scan_chains.txt"
+step four_state_reset_netlist env NETLIST="$build/final.v" bash tests/run_reset_xcheck.sh
+step targets measure_targets
+step scan_shift_catches_swap fails bash tests/run_scan_shift.sh --spoil swap "$build/final.v" "$build/reports/scan_chains.txt"
+step targets_catch_spoiled targets_catch_spoiled
+
+# RTL
+step four_state_reset bash tests/run_reset_xcheck.sh
+step four_state_reset_catches_fault fails bash tests/run_reset_xcheck.sh --fault
+step nco_loop_latency bash tests/run_loop_engine.sh
+
+echo "project checks: $passed passed, $failed failed"
+[ -z "$failures" ] || echo "failed:$failures"
+[ "$failed" -eq 0 ]
