@@ -472,6 +472,28 @@ edge clears the divider once, through the divider's D input, so cfg_clk keeps
 a known phase to dsp_clk after power-on and never carries a short pulse. The
 register port therefore keeps running through a dsp reset alone.
 
+Clock trees
+~~~~~~~~~~~
+
+The trees are built after placement and scan stitching, with SLVT buffers
+(BUFx4, BUFx8, BUFx12f) in clusters of at most 20 sinks within 30 um, and
+clock wires estimated on M5 (19 ohm/um against the kit's default of 51). The
+clock muxes, the clock gates (sized up to ICGx4) and the divider with its
+inverter and buffer take the SLVT flavour as well, because everything on the
+way to a leaf adds to the insertion delay.
+
+- The divider is built as a dsp leaf and then moved to the trunk, the net
+  right after the dsp clock mux. From there the cfg leaves land within about
+  10 ps of the dsp leaves.
+- Tree buffers that legalization pushed off the macro row, far from the
+  leaves they drive, are moved back to the middle of their loads.
+- Each SRAM's clock pin is driven by a buffer of its own at the pin, hung on
+  a tree net above the registers that drive the SRAM's inputs. The tap is
+  chosen so that the SRAM is clocked about 70 ps (SS) ahead of those
+  registers, about 40 ps at FF. That covers most of the macro's 50 ps hold on
+  its 138 inputs without hold buffers and gives the read networks the same
+  time back.
+
 Clock gates (``cfo_clock_gate``, the kit's ICG) stop the coarse estimator,
 each loop engine and the derotator while they have no burst. Their test
 enable is ``scan_en``. A gate's clock pin sits near the root of the tree, so
@@ -549,6 +571,20 @@ Sixteen scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) are stitched by
 placement after scan replacement, balanced within one flop, with a lockup
 latch wherever a chain passes from one clock tree to another. The RTL carries
 the scan ports with the outputs tied low.
+
+The flow orders the scan flops by domain (mac, then cfg, then dsp), and
+within a domain by columns one sixteenth of the core wide, taken alternately
+up and down, then cuts the order into sixteen chains of 451 or 452 flops.
+Only the chains at a domain boundary pass from one tree to another, so the
+design has two lockup latches (``scan_lockup_*``, DLLx1). Each is clocked by
+the launching flop's clock and is open while that clock is low, so the next
+tree captures the bit half a cycle later whatever the skew between the
+trees. Every scan input and output has a buffer at the port. The reset
+synchronizers and the divider have no scan twin and stay off the chains.
+
+In ``func`` no scan flop takes SI, because ``scan_en`` is 0. The functional
+constraints therefore declare every path to an SI pin false, since the kit's
+scan flops keep their SI checks whatever SE holds. ``shift`` times the chains.
 
 Floorplan
 ---------

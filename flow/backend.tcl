@@ -28,10 +28,3 @@ set hold_margin 5.0                  ;# ps, kept for the extracted parasitics
 
 # ROUTING
 set layer_adjustment 0.25
-# Each flavour needs fill of its own implant, so that a gap between SLVT cells is filled with SLVT.
-set fill_cells {}
-foreach flavour {L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}

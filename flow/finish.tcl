@@ -8,6 +8,13 @@ set block [ord::get_db_block]
 
 # FILL
 # Every free site gets a decap or filler cell. None has a signal pin, so the routing stays as it is.
+# Each flavour needs fill of its own implant, so a gap between SLVT cells takes SLVT fill.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 filler_placement $fill_cells
 global_connect
 check_placement
