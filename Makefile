@@ -15,7 +15,7 @@ export TERM := xterm
 export QT_QPA_PLATFORM := offscreen
 export BUILD_DIR THREADS N_ENGINES RTL_FILES
 
-.PHONY: all synth synth-modules floorplan pdn place report stitch cts repair route final gds final-report signoff check check-floorplan check-floorplan-fails ci-place early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn place report stitch cts repair route final gds final-report signoff check check-floorplan check-floorplan-fails ci-place ci-scan early clean FORCE
 
 all: report check-floorplan
 
@@ -159,8 +159,18 @@ ci-place: $(BUILD_DIR)/global.odb
 	MODE=func $(OPENROAD) -log $(LOG_DIR)/ci_func.log flow/ci_checks.tcl
 	MODE=shift $(OPENROAD) -log $(LOG_DIR)/ci_shift.log flow/ci_checks.tcl
 
+# CI: chains stitched on the globally placed database, and flushed in simulation.
+$(BUILD_DIR)/global_stitch.stamp: $(BUILD_DIR)/global.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl)
+
+$(BUILD_DIR)/global_scan.odb: $(BUILD_DIR)/global_stitch.stamp
+	STITCH_INPUT=global STITCH_OUTPUT=global_scan $(OPENROAD) -log $(LOG_DIR)/global_stitch.log flow/stitch.tcl
+
+ci-scan: $(BUILD_DIR)/global_scan.odb
+	THREADS=$(THREADS) bash tests/run_scan_shift.sh $(BUILD_DIR)/global_scan.v $(BUILD_DIR)/reports/scan_chains.txt
+
 # Sign-off's own early judgement of the constraints and taps on the same database.
-early: $(BUILD_DIR)/global.odb
+early: $(BUILD_DIR)/global_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD_DIR)/signoff_early -j $(THREADS)
 
 

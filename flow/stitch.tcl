@@ -1,9 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
+# CI stitches the globally placed database under another name.
+set input [expr {[info exists ::env(STITCH_INPUT)] ? $::env(STITCH_INPUT) : "placed"}]
+set output [expr {[info exists ::env(STITCH_OUTPUT)] ? $::env(STITCH_OUTPUT) : "scan"}]
+
 set_thread_count $threads
 read_kit_libs $repair_vts SS
-read_db $build_dir/placed.odb
+read_db $build_dir/$input.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -239,5 +243,5 @@ puts $file "lengths        [join $lengths { or }]"
 puts $file "lockup latches $lockups"
 close $file
 
-write_db $build_dir/scan.odb
-write_verilog $build_dir/scan.v
+write_db $build_dir/$output.odb
+write_verilog $build_dir/$output.v

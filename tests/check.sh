@@ -34,6 +34,17 @@ cases_current() {
 signoff_partial() {
   local out=$1
   shift
+  signoff_once "$out" "$@" && return 0
+  # The mutant runner can lose a race between writing a run script and starting it (ETXTBSY) when the
+  # machine is loaded. That run is repeated once, and the log says so.
+  grep -rqs "Text file busy" "$out" || return 1
+  echo "signoff: a run script was busy at start (Text file busy); running again once"
+  signoff_once "$out" "$@"
+}
+
+signoff_once() {
+  local out=$1
+  shift
   signoff run signoff/masbate_cfo.toml -j "$threads" --out "$out" "$@" || return 1
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] not in ("PARTIAL", "OPEN"))' "$out/report.json"
 }
@@ -57,7 +68,8 @@ step signoff_function signoff_partial build/signoff/check-function --only lock,d
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_global_place make ci-place THREADS="$threads"
 step floorplan_check_fails make check-floorplan-fails-global THREADS="$threads"
-step signoff_early signoff_partial build/signoff/check-early --early "$build/global.odb"
+step scan_chains make ci-scan THREADS="$threads"
+step signoff_early signoff_partial build/signoff/check-early --early "$build/global_scan.odb"
 
 echo "check: $passed passed, $failed failed"
 [ -z "$failures" ] || echo "failed:$failures"
