@@ -2,12 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 # CI stitches the globally placed database under another name.
-set input [expr {[info exists ::env(STITCH_INPUT)] ? $::env(STITCH_INPUT) : "placed"}]
-set output [expr {[info exists ::env(STITCH_OUTPUT)] ? $::env(STITCH_OUTPUT) : "scan"}]
+set stitch_input [expr {[info exists ::env(STITCH_INPUT)] ? $::env(STITCH_INPUT) : "placed"}]
+set stitch_output [expr {[info exists ::env(STITCH_OUTPUT)] ? $::env(STITCH_OUTPUT) : "scan"}]
 
 set_thread_count $threads
 read_kit_libs $repair_vts SS
-read_db $build_dir/$input.odb
+read_db $build_dir/$stitch_input.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -243,5 +243,5 @@ puts $file "lengths        [join $lengths { or }]"
 puts $file "lockup latches $lockups"
 close $file
 
-write_db $build_dir/$output.odb
-write_verilog $build_dir/$output.v
+write_db $build_dir/$stitch_output.odb
+write_verilog $build_dir/$stitch_output.v
