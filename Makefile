@@ -121,6 +121,7 @@ final-report: $(BUILD_DIR)/final.odb
 	MODE=shift $(OPENROAD) -log $(LOG_DIR)/final_report_shift.log flow/final_report.tcl
 
 signoff: $(BUILD_DIR)/final.gds final-report
+	@mkdir -p $(TMPDIR)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
 	THREADS=$(THREADS) bash tests/project_checks.sh || status=1; \
@@ -147,6 +148,7 @@ check-floorplan-fails-global: $(BUILD_DIR)/global.odb
 
 # TESTS
 check:
+	@mkdir -p $(TMPDIR)
 	THREADS=$(THREADS) bash tests/check.sh
 
 # CI: the flow through global placement, then the constraint, macro, supply and floorplan checks.
