@@ -1,6 +1,9 @@
 # CLOCKS
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
+# The cfg mux passes scan_clk in this mode, so the forwarded clock port carries scan_clk.
+create_generated_clock -name cfg_clk_out -source [get_ports scan_clk] -divide_by 1 [get_ports cfg_clk_out]
+
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -21,7 +24,7 @@ set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # SCAN_CLK: FUNCTIONAL PORTS
 set stream_inputs [get_ports -filter "direction == input" {s_axis_* mac_grant_* s_axil_*}]
-set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* mac_grant_* s_axil_* cfg_clk_out}]
+set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* mac_grant_* s_axil_*}]
 set_input_delay {*}$scan_outside -max 2000 $stream_inputs
 set_input_delay {*}$scan_outside -min 0 $stream_inputs
 set_output_delay {*}$scan_outside -max 2000 $stream_outputs

@@ -17,6 +17,14 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# In func the scan outputs carry the chains' last dsp flops and nobody outside reads them. The
+# constraints give the scan ports the budgets of the West and East streams in that mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.375]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
