@@ -104,6 +104,8 @@ $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repair.stamp
 
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl
+	cat $(addprefix $(BUILD_DIR)/reports/hold_cells_,func.txt shift.txt route.txt) | sed '/^$$/d' \
+		> $(BUILD_DIR)/reports/hold_cells.txt
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl

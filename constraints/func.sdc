@@ -18,9 +18,10 @@ set_case_analysis 0 [get_ports scan_en]
 # The scan flops keep their SI checks whatever SE holds, so the chain paths are timed here too, and one
 # chain crosses from mac_clk to cfg_clk at a lockup latch. With scan_en held at 0 the scan flop's function
 # (SE ? SI : D) does not depend on SI, so no chain path carries data in this mode. Each path to an SI pin
-# is bounded to one dsp cycle and keeps no hold check here. Shift mode times the chains in full.
+# from a register is bounded to one dsp cycle, and no path to an SI pin keeps a hold check here. The
+# scan inputs keep their port budget. Shift mode times the chains in full.
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
-set_max_delay 941.176 -ignore_clock_latency -to $scan_inputs
+set_max_delay 941.176 -ignore_clock_latency -from [all_registers] -to $scan_inputs
 set_false_path -hold -to $scan_inputs
 
 source [file join [file dirname [info script]] common.sdc]

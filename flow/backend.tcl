@@ -15,16 +15,20 @@ set clock_balance_tolerance 15.0     ;# ps between the mean dsp and cfg leaves
 set clock_cluster_size 20
 set clock_cluster_diameter 30        ;# um
 set branch_move_limit 20.0           ;# um between a tree buffer and the middle of its loads
+set clock_trim_limit 25.0            ;# ps a leaf may trail its domain's mean
 set divider_instance u_clocks.divider
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 70.0             ;# ps at the slow corner, about 40 ps at the fast one
 set sram_clock_tolerance 15.0        ;# ps
 set sram_buffer_delay 25.0           ;# ps, first guess of the buffer and its wire
 set divider_cell DFFHQNx2_ASAP7_75t_SL
+set divider_clock_buffer BUFx4_ASAP7_75t_SL
 set tap_wire_delay 0.2               ;# ps per um, to move the divider tap
 
 # TIMING REPAIR
 set hold_margin 5.0                  ;# ps, kept for the extracted parasitics
+set shift_hold_margin 10.0           ;# ps, since run 007 left 1.5 ps misses on the chains after routing
+set route_slew_margin 10             ;# percent, since run 007 left 15 pins over the slew limit
 
 # ROUTING
 set layer_adjustment 0.25

@@ -162,29 +162,84 @@ proc nearest_tap {candidates target x y} {
 
 set trunk [[[$block findInst [dict get $clock_muxes dsp]] findITerm Y] getNet]
 set dsp_pins [register_clock_pins dsp_clk]
+
+# LATE LEAVES
+# A leaf far from the branch that drives it comes out late, and the West port's capture registers sit on
+# such leaves. A leaf of the ungated tree whose registers are more than clock_trim_limit behind the
+# domain's mean takes its input from a nearby tree net that is earlier by the excess. Leaves behind a
+# clock gate stay where they are, since every net that this search offers is ungated.
+set candidates [tap_candidates $trunk]
+set ungated {}
+foreach candidate $candidates {
+    dict set ungated [[lindex $candidate 0] getName] 1
+}
+set mean [mean_arrival $dsp_pins]
+set leaves {}
+foreach pin $dsp_pins {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set moved 0
+dict for {name pins} $leaves {
+    set leaf [[[$block findNet $name] getFirstOutput] getInst]
+    set input [$leaf findITerm A]
+    if {$input eq "NULL" || ![dict exists $ungated [[$input getNet] getName]]} {
+        continue
+    }
+    set excess [expr {[mean_arrival $pins] - $mean}]
+    if {$excess <= $clock_trim_limit} {
+        continue
+    }
+    set usable {}
+    foreach candidate $candidates {
+        if {[[lindex $candidate 0] getName] ne $name} {
+            lappend usable $candidate
+        }
+    }
+    lassign [$leaf getLocation] x y
+    set tap [nearest_tap $usable [expr {[pin_arrival [get_pins [$leaf getName]/A]] - $excess}] $x $y]
+    if {[lindex $tap 0] ne [$input getNet]} {
+        $input disconnect
+        $input connect [lindex $tap 0]
+        incr moved
+    }
+}
+estimate_parasitics -placement
 set dsp_arrival [mean_arrival $dsp_pins]
+puts [format "late leaves moved: %d, dsp leaves %.1f ps before, %.1f ps after" $moved $mean $dsp_arrival]
 
 # DIVIDER TAP
 # The tree builder balanced the divider as a dsp leaf. It moves to the trunk, so that the cfg leaves come
 # out level with the dsp leaves, and further down the trunk if they then come out early.
-set divider_clock [[$block findInst $divider_instance] findITerm CLK]
+# A buffer of its own gives the divider's clock pin a sharp edge, since the mux drives the trunk with a
+# slow one. It sits beside the mux, so that the trunk does not grow by the wire to the divider, which
+# run 007 showed slowed every dsp leaf by about 25 ps.
+set divider [$block findInst $divider_instance]
+set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
-$divider_clock connect $trunk
+set divider_buffer [odb::dbInst_create $block [$db findMaster $divider_clock_buffer] u_clocks.divider_clock_buffer]
+set divider_net [odb::dbNet_create $block u_clocks.divider_clock]
+$divider_net setSigType CLOCK
+[$divider_buffer findITerm Y] connect $divider_net
+$divider_clock connect $divider_net
+set tap_input [$divider_buffer findITerm A]
+$tap_input connect $trunk
+$divider_buffer setLocation {*}[[$block findInst [dict get $clock_muxes dsp]] getLocation]
+$divider_buffer setPlacementStatus PLACED
 estimate_parasitics -placement
 set cfg_pins [register_clock_pins cfg_clk]
 set cfg_arrival [mean_arrival $cfg_pins]
 set divider_arrival [pin_arrival [get_pins $divider_instance/CLK]]
 set lateness [expr {$dsp_arrival - $cfg_arrival}]
 if {$lateness > $clock_balance_tolerance} {
-    lassign [lrange [$divider_clock getAvgXY] end-1 end] divider_x divider_y
+    lassign [$divider_buffer getLocation] divider_x divider_y
     set tap [nearest_tap [tap_candidates $trunk] [expr {$divider_arrival + $lateness}] $divider_x $divider_y]
-    $divider_clock disconnect
-    $divider_clock connect [lindex $tap 0]
+    $tap_input disconnect
+    $tap_input connect [lindex $tap 0]
     estimate_parasitics -placement
     set cfg_arrival [mean_arrival $cfg_pins]
 }
 set dsp_arrival [mean_arrival $dsp_pins]
-puts [format "divider tap %s: dsp leaves %.1f ps, cfg leaves %.1f ps" [[$divider_clock getNet] getName] $dsp_arrival $cfg_arrival]
+puts [format "divider tap %s: dsp leaves %.1f ps, cfg leaves %.1f ps" [[$tap_input getNet] getName] $dsp_arrival $cfg_arrival]
 
 # SRAM CLOCK TAPS
 # Each SRAM is clocked ahead of the registers that drive its inputs, by enough to cover the macro's 50 ps
@@ -299,7 +354,7 @@ estimate_parasitics -placement
 set file [open $report_dir/clock_tree.txt w]
 puts $file [format "dsp leaves  %4d  mean %6.1f ps" [llength $dsp_pins] [mean_arrival $dsp_pins]]
 puts $file [format "cfg leaves  %4d  mean %6.1f ps  divider on %s" [llength $cfg_pins] [mean_arrival $cfg_pins] \
-    [[$divider_clock getNet] getName]]
+    [[$tap_input getNet] getName]]
 set mac_pins [register_clock_pins mac_clk]
 puts $file [format "mac leaves  %4d  mean %6.1f ps" [llength $mac_pins] [mean_arrival $mac_pins]]
 foreach inst [sorted_macros] {

@@ -262,8 +262,14 @@ if {$timing_error eq "" && [catch {
                 incr counted
             } elseif {[regexp {^ (\S+)$} $line -> name]} {
                 set pin [sta::find_pin $name]
-                if {$pin eq "NULL" || [sta::is_clock $pin]} {
+                if {$pin eq "NULL"} {
                     lappend bare $name
+                } elseif {[sta::is_clock $pin]} {
+                    # The tree builder's dummy loads drive nothing, so there is nothing to annotate.
+                    set net [[sta::sta_to_db_pin $pin] getNet]
+                    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        lappend bare $name
+                    }
                 }
             } elseif {![regexp {^  \S+$} $line]} {
                 error "unparsed parasitic annotation line: $line"

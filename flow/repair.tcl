@@ -66,7 +66,8 @@ if {$mode eq "func"} {
 
 # HOLD
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+set margin [expr {$mode eq "func" ? $hold_margin : $shift_hold_margin}]
+repair_timing -hold -hold_margin $margin -setup_margin 0 -max_buffer_percent 20
 global_connect
 detailed_placement
 check_placement

@@ -28,7 +28,51 @@ set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set log [list [summary "global route"]]
+
+# REPAIR ON THE GLOBAL ROUTES
+# The wires of the global routes shift slews and hold by a few ps from the placement estimate. Slew,
+# capacitance and hold are repaired once more, and only the nets that change are routed again.
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+set_dont_use $dont_use
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set before [instance_names]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend added [$inst getName]
+    }
+}
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+lappend log [summary "repaired"]
+set file [open $report_dir/hold_cells_route.txt w]
+puts $file [join [lsort $added] "\n"]
+close $file
 write_db $build_dir/global_route.odb
+
+# PORT NETS
+# A net that carries its port's name with a bus index is written to SPEF unescaped, and its inner nodes
+# (m_axis_tdata[7]:44) are then read back as pins that do not exist, which leaves the net without
+# parasitics. Such nets take a name of their own.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getName] eq [$bterm getName] && [string match {*\[*} [$net getName]]} {
+        $net rename port_[string map {[ _ ] {}} [$bterm getName]]
+    }
+}
 
 # ANTENNAS
 # The kit's technology file has no antenna rules, so this finds nothing to repair. It runs so that a

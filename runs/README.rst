@@ -3,7 +3,9 @@ Runs
 
 One row per run of the flow. Placement runs use ideal clocks, so the hold
 column shows the unrepaired fast-corner figure and overflow and DRC count do
-not exist yet. Slacks are at SS (setup) and FF (hold) in ``func``.
+not exist yet. Slacks are at SS (setup) and FF (hold) in ``func``, from the
+flow's own reports up to run 006 and from the sign-off run after that (worst
+hold over both modes and all corners).
 
 .. list-table::
    :header-rows: 1
@@ -60,4 +62,35 @@ not exist yet. Slacks are at SS (setup) and FF (hold) in ``func``.
      - 12,966
      - 100,786
 
-Records: 001 to 004 in ``placement.rst``.
+   * - 005
+     - ``N_ENGINES = 2``, commit e968bb3
+     - clock tree (trial on run 004's placement)
+     - not timed
+     -
+     -
+     - not routed
+     - not routed
+     -
+     -
+   * - 006
+     - ``N_ENGINES = 2``, commit e968bb3
+     - timing repair, stopped
+     - -1524.1
+     -
+     - -236.7
+     - not routed
+     - not routed
+     -
+     -
+   * - 007
+     - ``N_ENGINES = 2``, commit fdef650 (layout from commit ff2797f)
+     - GDS and sign-off
+     - -87.2
+     - -3,838
+     - -1.7
+     - 0
+     - 0
+     - 13,641
+     - 108,374
+
+Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``.

@@ -35,3 +35,52 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis; th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another; they carry data only in shift"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-aligned, so the byte offset is not decoded, and no writable field lies above bit 15"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_grant_fifo.read_gray_q", "u_grant_fifo.write_gray"]
+reason = "the grant FIFO's Gray-coded pointers, each bit into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_grant_fifo.entries"]
+reason = "FIFO words, read on the dsp side only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n"]
+to = ["u_dsp_reset.release_meta", "u_dsp_reset.release_sync", "u_flush_reset.release_meta", "u_flush_reset.release_sync", "u_mac_reset.release_meta", "u_mac_reset.release_sync"]
+modes = ["func"]
+reason = "asynchronous reset, released through the reset synchronizers of the dsp domain, the FIFO flush and the mac domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["mac_rst_n"]
+to = ["u_flush_reset.release_meta", "u_flush_reset.release_sync", "u_mac_reset.release_meta", "u_mac_reset.release_sync"]
+modes = ["func"]
+reason = "asynchronous reset, released through the reset synchronizers of the mac domain and the FIFO flush"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.release_meta", "u_cfg_reset.release_sync"]
+modes = ["func"]
+reason = "asynchronous reset, released through the cfg reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n", "dsp_rst_n"]
+to = ["u_clocks.u_joint_sync.channel[*].u_first"]
+modes = ["func"]
+reason = "the joint reset (both low), synchronized into dsp_clk to clear the divider once on release"

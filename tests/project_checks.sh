@@ -29,7 +29,7 @@ step() {
 }
 
 measure_targets() {
-  MEASURE_DB=$build/final.odb BUILD_DIR=$build \
+  MEASURE_DB=$build/final.odb MEASURE_SPEF=$build/final.spef BUILD_DIR=$build \
     openroad -no_init -no_splash -threads "$threads" -exit flow/measure_targets.tcl
 }
 

@@ -172,9 +172,10 @@ module reset_xcheck_tb;
   // CHECKED OUTPUTS
   // The first CONTROLS entries are checked in every cycle. The East data is
   // defined in every cycle too, as zero while m_axis_tvalid is low, and the
-  // read data only while s_axil_rvalid is high.
-  localparam CONTROLS = 14;
-  localparam ENTRIES = 17;
+  // read data only while s_axil_rvalid is high. scan_out is not checked: on a
+  // stitched netlist it carries the last flop of each chain, which is data.
+  localparam CONTROLS = 13;
+  localparam ENTRIES = 16;
 
   reg [8*40-1:0] entry_name [0:ENTRIES-1];
   integer        entry_samples [0:ENTRIES-1];
@@ -187,18 +188,17 @@ module reset_xcheck_tb;
     entry_name[2] = "m_axis_tvalid";
     entry_name[3] = "m_axis_tlast";
     entry_name[4] = "m_axis_tuser[24]";
-    entry_name[5] = "scan_out";
-    entry_name[6] = "mac_grant_ready";
-    entry_name[7] = "s_axil_awready";
-    entry_name[8] = "s_axil_wready";
-    entry_name[9] = "s_axil_bvalid";
-    entry_name[10] = "s_axil_bresp";
-    entry_name[11] = "s_axil_arready";
-    entry_name[12] = "s_axil_rvalid";
-    entry_name[13] = "s_axil_rresp";
-    entry_name[14] = "m_axis_tdata";
-    entry_name[15] = "m_axis_tuser[23:0]";
-    entry_name[16] = "s_axil_rdata while s_axil_rvalid high";
+    entry_name[5] = "mac_grant_ready";
+    entry_name[6] = "s_axil_awready";
+    entry_name[7] = "s_axil_wready";
+    entry_name[8] = "s_axil_bvalid";
+    entry_name[9] = "s_axil_bresp";
+    entry_name[10] = "s_axil_arready";
+    entry_name[11] = "s_axil_rvalid";
+    entry_name[12] = "s_axil_rresp";
+    entry_name[13] = "m_axis_tdata";
+    entry_name[14] = "m_axis_tuser[23:0]";
+    entry_name[15] = "s_axil_rdata while s_axil_rvalid high";
     for (e = 0; e < ENTRIES; e = e + 1) begin
       entry_samples[e] = 0;
       entry_unknown[e] = 0;
@@ -230,27 +230,26 @@ module reset_xcheck_tb;
       sample(2, (^m_axis_tvalid) === 1'bx);
       sample(3, (^m_axis_tlast) === 1'bx);
       sample(4, (^m_axis_tuser[24]) === 1'bx);
-      sample(5, (^scan_out) === 1'bx);
-      sample(14, (^m_axis_tdata) === 1'bx);
-      sample(15, (^m_axis_tuser[23:0]) === 1'bx);
+      sample(13, (^m_axis_tdata) === 1'bx);
+      sample(14, (^m_axis_tuser[23:0]) === 1'bx);
     end
     if (cfg_armed) begin
-      sample(7, (^s_axil_awready) === 1'bx);
-      sample(8, (^s_axil_wready) === 1'bx);
-      sample(9, (^s_axil_bvalid) === 1'bx);
-      sample(10, (^s_axil_bresp) === 1'bx);
-      sample(11, (^s_axil_arready) === 1'bx);
-      sample(12, (^s_axil_rvalid) === 1'bx);
-      sample(13, (^s_axil_rresp) === 1'bx);
+      sample(6, (^s_axil_awready) === 1'bx);
+      sample(7, (^s_axil_wready) === 1'bx);
+      sample(8, (^s_axil_bvalid) === 1'bx);
+      sample(9, (^s_axil_bresp) === 1'bx);
+      sample(10, (^s_axil_arready) === 1'bx);
+      sample(11, (^s_axil_rvalid) === 1'bx);
+      sample(12, (^s_axil_rresp) === 1'bx);
       if (s_axil_rvalid === 1'b1) begin
-        sample(16, (^s_axil_rdata) === 1'bx);
+        sample(15, (^s_axil_rdata) === 1'bx);
       end
     end
   end
 
   always @(negedge mac_clk) begin
     if (mac_armed) begin
-      sample(6, (^mac_grant_ready) === 1'bx);
+      sample(5, (^mac_grant_ready) === 1'bx);
     end
   end
 

@@ -80,8 +80,8 @@ if [ "$fault" -eq 1 ]; then
 fi
 
 # CELL MODELS
-# The kit's behavioural models carry the RVT names only. Each kit cell the
-# design uses gets a wrapper of its own name around the RVT model, read in place.
+# The kit's behavioural models carry the RVT names only. Each LVT or SLVT kit cell
+# the design uses gets a wrapper of its own name around the RVT model, read in place.
 # The SRAM macro's model is in the bench.
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 models=(
@@ -99,8 +99,8 @@ for model in "${models[@]}"; do
 done
 
 grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_[LRS]+\b' "${files[@]}" | sort -u > "$work/cells.txt"
-if grep -v '_L$' "$work/cells.txt"; then
-  echo "run_reset_xcheck: kit cells of another threshold than LVT are not wrapped"
+if grep -vE '_(L|SL)$' "$work/cells.txt"; then
+  echo "run_reset_xcheck: kit cells of another threshold than LVT and SLVT are not wrapped"
   exit 2
 fi
 
@@ -114,9 +114,9 @@ awk -v list="$work/cells.txt" '
   /^module / {
     name = $2
     sub(/\(.*/, "", name)
-    wrapper = name
-    sub(/_R$/, "_L", wrapper)
-    inside = (wrapper in wanted)
+    base = name
+    sub(/_R$/, "", base)
+    inside = ((base "_L") in wanted) || ((base "_SL") in wanted)
     ports = $0
     sub(/^[^(]*\(/, "", ports)
     sub(/\).*/, "", ports)
@@ -133,11 +133,23 @@ awk -v list="$work/cells.txt" '
     for (p = 1; p <= count; p++) {
       connections = connections (p > 1 ? ", " : "") "." port[p] "(" port[p] ")"
     }
-    printf "\nmodule %s (%s);\n%s  %s u_model (%s);\nendmodule\n", wrapper, ports, declarations, name, connections
-    done[wrapper] = 1
+    for (flavour = 1; flavour <= 2; flavour++) {
+      wrapper = base (flavour == 1 ? "_L" : "_SL")
+      if (wrapper in wanted) {
+        printf "\nmodule %s (%s);\n%s  %s u_model (%s);\nendmodule\n", wrapper, ports, declarations, name, connections
+        done[wrapper] = 1
+      }
+    }
     inside = 0
   }
   END {
+    # Taps, fill and decaps have supply pins only.
+    for (cell in wanted) {
+      if (!(cell in done) && cell ~ /^(TAPCELL|FILLER|DECAP)/) {
+        printf "\nmodule %s ();\nendmodule\n", cell
+        done[cell] = 1
+      }
+    }
     for (cell in wanted) {
       if (!(cell in done)) {
         print "no kit model for " cell > "/dev/stderr"

@@ -242,7 +242,8 @@ def bench(arguments):
             found = instances.get(element["name"])
             if found is None:
                 missing.append(f"{element['name']} (chain {chain}) is not in the netlist")
-            elif found[0] != element["master"]:
+            elif not found[0].startswith(("SDF", "DLL", "DHL")) or element_kind(found[0]) != element["kind"]:
+                # The resizer may change an element's drive strength or flavour, never its kind.
                 missing.append(f"{element['name']} (chain {chain}) is a {found[0]} in the netlist, "
                                f"{element['master']} in the chain file")
     if missing:
