@@ -18,11 +18,15 @@ set_case_analysis 0 [get_ports scan_en]
 # The scan flops keep their SI checks whatever SE holds, so the chain paths are timed here too, and one
 # chain crosses from mac_clk to cfg_clk at a lockup latch. With scan_en held at 0 the scan flop's function
 # (SE ? SI : D) does not depend on SI, so no chain path carries data in this mode. Each path to an SI pin
-# from a register is bounded to one dsp cycle, and no path to an SI pin keeps a hold check here. The
-# scan inputs keep their port budget. Shift mode times the chains in full.
+# is bounded to one dsp cycle, and no path to an SI pin keeps a hold check here. Shift mode times the
+# chains in full.
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
 set_max_delay 941.176 -ignore_clock_latency -from [all_registers] -to $scan_inputs
 set_false_path -hold -to $scan_inputs
+
+# The scan inputs reach only SI pins, and the first flop of a chain can be in any domain. They are
+# asynchronous here, bounded to one dsp cycle like the chain paths.
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports scan_in*] -to $scan_inputs
 
 source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
@@ -36,11 +40,9 @@ set_output_delay {*}$dsp_outside -min 0 [get_ports s_axis_tready]
 set_output_delay {*}$dsp_outside -max 375 [get_ports m_axis_*]
 set_output_delay {*}$dsp_outside -min 0 [get_ports m_axis_*]
 
-# DSP_CLK: SCAN PORTS
-# In this mode the scan outputs carry the last flop of each chain, a dsp flop, and the scan inputs reach
-# only SI pins. Nothing outside uses them, so they take the budgets of the West and East streams.
-set_input_delay {*}$dsp_outside -max 425 [get_ports scan_in*]
-set_input_delay {*}$dsp_outside -min 0 [get_ports scan_in*]
+# DSP_CLK: SCAN OUTPUTS
+# In this mode the scan outputs carry the last flop of each chain, a dsp flop. Nothing outside reads
+# them, so they take the budget of the East stream.
 set_output_delay {*}$dsp_outside -max 375 [get_ports scan_out*]
 set_output_delay {*}$dsp_outside -min 0 [get_ports scan_out*]
 

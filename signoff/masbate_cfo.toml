@@ -18,11 +18,11 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x128"
 
 # In func the scan outputs carry the chains' last dsp flops and nobody outside reads them. The
-# constraints give the scan ports the budgets of the West and East streams in that mode.
+# constraints give them the budget of the East stream in that mode, and bound the scan inputs as
+# asynchronous inputs.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.425]
 output_ns = [0.0, 0.375]
 
 [[inserted]]
