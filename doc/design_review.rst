@@ -74,8 +74,9 @@ handled the same way.
      - high
      - The divider is clocked from the trunk right after the dsp clock mux,
        as an early tap outside the balanced sinks.
-     - Clock-tree run, not built yet: insertion and skew per domain, hold on
-       the register-port paths at the fast corner
+     - Clock-tree runs 007 and 008: insertion and skew per domain from the
+       project's target measurement, hold on the register-port paths at FF
+       from the sign-off run
    * - R7
      - The keep-out was tied to the core's centre line. At 200 x 154 um it
        started 1.2 um above the macro row, inside the row's halo and across
@@ -100,8 +101,8 @@ handled the same way.
      - medium
      - ``N_ENGINES`` is set from the placed count of the first placement with
        scan flops, and checked after the clock tree and hold repair.
-     - First placement run (cell counts in the runs table); the routed run,
-       not built yet
+     - Placement run 004 and routed runs 007 and 008 (cell counts in the
+       runs table)
    * - R10
      - Grants A, B and C were sent, but A's transmitter stayed silent. Burst B
        took grant A, with A's length and identifiers, burst C took grant B,

@@ -483,10 +483,15 @@ inverter and buffer take the SLVT flavour as well, because everything on the
 way to a leaf adds to the insertion delay.
 
 - The divider is built as a dsp leaf and then moved to the trunk, the net
-  right after the dsp clock mux. From there the cfg leaves land within about
-  10 ps of the dsp leaves.
+  right after the dsp clock mux, through a buffer of its own placed beside
+  the mux. The buffer gives the divider a sharp clock edge without lengthening
+  the trunk. The cfg leaves then land about 50 ps after the mean dsp leaf,
+  inside the cfg insertion target.
 - Tree buffers that legalization pushed off the macro row, far from the
   leaves they drive, are moved back to the middle of their loads.
+- A leaf of the ungated dsp tree whose registers trail the domain's mean by
+  more than 25 ps takes its input from a nearby tree net that is earlier by
+  the excess. Leaves behind a clock gate keep their branch.
 - Each SRAM's clock pin is driven by a buffer of its own at the pin, hung on
   a tree net above the registers that drive the SRAM's inputs. The tap is
   chosen so that the SRAM is clocked about 70 ps (SS) ahead of those
@@ -591,10 +596,12 @@ Floorplan
 
 The core is sized from the scan-inserted netlist at 54% utilization, counted
 as standard cells, taps and macros over the core area, with an aspect ratio of
-about 1.3 (wider than tall). The plan's figures are below. Placement run 004, with the scan-inserted
-netlist at two engines (12,549 um2 of cells and 148 um2 of taps), gives a
-core of 239.65 x 184.41 um (44,195 um2, aspect 1.30) at 54.0%, with
-channels of 26.5 um.
+about 1.3 (wider than tall). The plan's figures are below. The frozen RTL,
+scan-inserted at two engines (12,545.5 um2 of cells and 148.1 um2 of taps),
+gives a core of 240.030 x 184.680 um (44,329 um2, aspect 1.300) at 53.98%,
+and with a margin of 2.16 um a die of 244.350 x 189.000 um (46,182 um2), as
+floorplanned in runs 007 and 008. The channels between the macro pairs are
+26.57 um wide.
 
 - Macros: eight ``fakeram_256x128`` of 16.72 x 84 um (11,236 um2 in all),
   with all pins on one vertical M4 edge, so they cannot be turned a quarter.
@@ -617,6 +624,14 @@ channels of 26.5 um.
   AXI4-Lite, clocks and resets on the north edge, scan pins at the mouths of
   the south channels. Signals route on M1 to M7; the supply grid may use M8
   and M9.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fdef650, the last change that a report called
+for (the coarse clock gate's enable, from the first clock-tree run). From here
+on an RTL change needs a reason from a report, a review finding or a failing
+test, and the runs records name it. Coverage runs in CI from the freeze on.
 
 Cell budget
 -----------
@@ -654,7 +669,10 @@ The first placement with scan flops held 115,750 cells at
 so even two engines stay far above 50,000, and ``N_ENGINES = 2`` is the
 nearest legal count. The coarse estimator is four times its plan: its two
 squarings of 17-bit and 18-bit operands on four lanes dominate. Narrowing
-that arithmetic is the main lever on size and is left open.
+that arithmetic is the main lever on size and is left open. After the clock
+trees, the hold repair and routing, run 007 held 108,374 cells (without taps
+and fill), so the count stays off 50,000 and two engines stay the nearest
+legal setting.
 
 Targets
 -------
