@@ -61,4 +61,4 @@ close $summary
 puts [exec cat $report_dir/final_summary_$mode.txt]
 
 # PICTURE
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $report_dir/routed.png
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $report_dir/routed.png

@@ -19,6 +19,19 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# OUTPUT PORT NETS
+# A net that carries its output port's name with a bus index is written to SPEF unescaped, and its inner
+# nodes (m_axis_tdata[7]:44) are then read back as pins that do not exist, which leaves the net without
+# parasitics. Such nets take a name of their own. Input port nets keep theirs, since the netlist writer
+# joins an input port to a net of another name by no assignment.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getIoType] eq "OUTPUT" && [$net getName] eq [$bterm getName]
+            && [string match {*\[*} [$net getName]]} {
+        $net rename port_[string map {[ _ ] {}} [$bterm getName]]
+    }
+}
+
 # VIEWS
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -63,17 +63,6 @@ puts $file [join [lsort $added] "\n"]
 close $file
 write_db $build_dir/global_route.odb
 
-# PORT NETS
-# A net that carries its port's name with a bus index is written to SPEF unescaped, and its inner nodes
-# (m_axis_tdata[7]:44) are then read back as pins that do not exist, which leaves the net without
-# parasitics. Such nets take a name of their own.
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getName] eq [$bterm getName] && [string match {*\[*} [$net getName]]} {
-        $net rename port_[string map {[ _ ] {}} [$bterm getName]]
-    }
-}
-
 # ANTENNAS
 # The kit's technology file has no antenna rules, so this finds nothing to repair. It runs so that a
 # rule set that has them is not skipped silently.

@@ -53,9 +53,9 @@ from = ["u_grant_fifo.read_gray_q", "u_grant_fifo.write_gray"]
 reason = "the grant FIFO's Gray-coded pointers, each bit into a two-flop synchronizer of the other side"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_grant_fifo.entries"]
-reason = "FIFO words, read on the dsp side only once the synchronized write pointer shows them"
+reason = "FIFO words, read on the dsp side only once the synchronized write pointer shows them; they are flagged valid by the pointer comparison, not selected by a synchronizer, and the bench's grant runs test them"
 
 [[crossing]]
 scheme = "reset"
