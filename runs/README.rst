@@ -92,5 +92,17 @@ hold over both modes and all corners).
      - 0
      - 13,641
      - 108,374
+   * - 008
+     - ``N_ENGINES = 2``, commit fdef650 (layout from commit fb4f9cf)
+     - GDS and sign-off
+     - -82.3
+     - -2,479
+     - -19.5 (shift)
+     - 0
+     - 0
+     - 13,730
+     - 109,338
 
-Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``.
+Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
+008 in ``second_pass.rst``. ``signoff.csv`` holds the figures of the sign-off
+run of run 008, recorded with ``signoff run --record``.
