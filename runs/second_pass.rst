@@ -102,6 +102,13 @@ Every check passed except these, which ``signoff/pending`` lists:
 - Slew: 9 SE pins at SS (worst 325.8 ps against 320 ps) and 34 at FF, on the
   scan_en buffer tree.
 
+The power and drop items of the sign-off run::
+
+    total     93.9 mW on the run test=workload, mode func, corner TT
+    drop/VDD  0.30071 % (at most 3), 2.1 mV at clkbuf_2_0_0_dsp_clock_regs (162.864, 48.33)
+    drop/VSS  0.346 % (at most 3), 2.42 mV at clkbuf_2_0_0_dsp_clock_regs (162.864, 48.06)
+    note: static, with ideal supplies: VDD over its 28 pin shapes on M9; VSS over its 28 pin shapes on M9
+
 Figures of the sign-off run: 109,338 placed cells, 13,730 um2 of cells,
 utilization 56.7% after routing, 456,675 um of signal wire, 960,568 vias,
 93.9 mW at TT (52.3 mW of it in the SRAMs), and a static drop of 0.35%
