@@ -16,8 +16,10 @@ on M2 to M7).
 
 **Status: not signed off.** One `make signoff` run has taken the design from
 the RTL to GDS and run the whole sign-off in both modes at SS, TT and FF, and
-the project's own checks. The sign-off verdict is SIGNOFF OPEN: every miss
-stands in `signoff/pending` with its figure and cause. The RTL is frozen at
+the project's own checks. A sign-off run of that final database with the
+committed configuration and pending list gives `SIGNOFF OPEN masbate_cfo (not
+signed off): 26 passed; open: slack, clocks, electrical`. Every miss stands
+in `signoff/pending` with its figure and cause. The RTL is frozen at
 commit fdef650. The figures below come from run 008 (layout and sign-off with
 the files of commit fb4f9cf; `runs/second_pass.rst`) unless a row says
 otherwise.
