@@ -25,6 +25,14 @@ each an 8-bit two's complement number. The equalizer marks the first word of a
 burst and gives it a 4-bit burst number. The MAC sends one 64-bit grant
 descriptor per burst, with the same burst number, over an asynchronous FIFO.
 
+The West port carries the output of the burst-mode equalizer, whose AGC holds
+the QPSK symbols at 48 to 88 per axis around a nominal 64 (about -2.5 dB to
++2.8 dB). Below about 30 per axis the fixed shifts of the coarse estimator
+round the fourth power of a noiseless symbol pair to zero, so the lower edge
+keeps 4 dB from that point. At the upper edge a symbol turned by the carrier
+offset reaches 124.5 on an axis and still fits the 8-bit range. Above it the
+equalizer's output clips near the axes.
+
 We process a burst as follows:
 
 - The capture unit matches the marked word with its grant and writes the
@@ -166,8 +174,8 @@ marked word is accepted. ``H`` ranges from 32 to 512 in steps of 8.
      - cycle
    * - head word ``k`` in the capture register
      - ``k + 1``
-   * - coarse seed valid (20 cycles after the last head word is registered)
-     - ``H + 20``
+   * - coarse seed valid (26 cycles after the last head word is registered)
+     - ``H + 26``
    * - F and B address for head word ``k`` at the pins
      - ``H + 28 + k``
    * - head word at the engine inputs (read latency 3)
@@ -183,8 +191,9 @@ marked word is accepted. ``H`` ranges from 32 to 512 in steps of 8.
    * - derotated word ``k`` valid on the East port
      - ``2H + 56 + k``
 
-The first derotated word therefore leaves the East port exactly ``2H + 56``
-cycles after the burst start, 8 cycles inside the bound of ``2H + 64``
+The loop engines take the seed with their first head word at ``H + 31``, so
+the seed is ready 5 cycles early. The first derotated word leaves the East
+port exactly ``2H + 56`` cycles after the burst start, 8 cycles inside the bound of ``2H + 64``
 (1,088 cycles at ``H = 512``). The result registers take the selection at
 ``2H + 45``. The next burst's selection comes at least ``H + 32`` cycles
 later, long after the derotator has taken the current one.
@@ -287,6 +296,44 @@ The angle of ``(Ar, Ai)`` is found by CORDIC vectoring with 32-bit ``x`` and
 The seed is ``f_c = z >>> 2``, read as a 24-bit signed frequency. The fourth
 power removes the QPSK data and multiplies the per-symbol rotation by four, so
 the seed covers plus and minus one eighth of a turn per symbol.
+
+We measured the seed's accuracy over the West amplitude range with the
+bit-exact model. The bursts were made as the case generator makes them (QPSK
+at amplitude ``A`` per axis with Gaussian noise of standard deviation
+``2 + A/25`` per component), 16 bursts at each of 11 frequencies from -0.12
+to +0.12 turn per symbol. The seed error in turn per symbol is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - amplitude per axis
+     - ``H = 32``, RMS
+     - ``H = 32``, worst
+     - ``H = 512``, RMS
+     - ``H = 512``, worst
+   * - 48 (lower edge)
+     - 1.2e-3
+     - 2.8e-3
+     - 3.1e-4
+     - 9.9e-4
+   * - 64 (nominal)
+     - 9.6e-4
+     - 3.6e-3
+     - 2.7e-4
+     - 7.8e-4
+   * - 88 (upper edge)
+     - 9.8e-4
+     - 2.7e-3
+     - 2.3e-4
+     - 6.2e-4
+
+At 56, 72 and 80 per axis the figures lie within those of the table. Below
+the range the error grows (6.2e-3 worst at 32 per axis and ``H = 32``), and
+from 24 per axis down the seed carries no information, since every
+fourth-power term rounds to zero. Above the range clipping raises it (3.6e-3
+worst at 112 per axis and ``H = 512``). The model's self-test holds the worst
+error at both edges below 4e-3 for ``H = 32`` and below 1.5e-3 for
+``H = 512``.
 
 Loop engine
 ~~~~~~~~~~~
@@ -400,7 +447,7 @@ depends on them.
      -
    * - ``cfo_coarse``
      - lag-one products, fourth power, accumulation, CORDIC
-     - last head word in to seed valid 20 cycles
+     - last head word in to seed valid 26 cycles
    * - ``cfo_loop_engine``
      - one engine as above; parameters ``LANE`` and ``BACKWARD``
      - last word in to result valid 10 cycles
@@ -467,10 +514,18 @@ cfg requests on an edge, once. mac_clk is asynchronous to both: only the
 grant FIFO and the reset synchronizers cross it.
 
 The divider never stops. The joint reset (``dsp_rst_n`` and ``cfg_rst_n``
-both low) is synchronized into dsp_clk by two free-running flops. Its rising
-edge clears the divider once, through the divider's D input, so cfg_clk keeps
-a known phase to dsp_clk after power-on and never carries a short pulse. The
-register port therefore keeps running through a dsp reset alone.
+both low) is synchronized into dsp_clk by two free-running flops. Its release
+clears the divider once, through the divider's D input, so cfg_clk keeps a
+known phase to dsp_clk after power-on and never carries a short pulse. We
+number the dsp_clk rising edges from the release. Edge 1 is the first at which
+``dsp_rst_n`` or ``cfg_rst_n`` is sampled high after both were sampled low
+(after power-on, the first edge at which all resets are seen released). The
+synchronizer's output rises after edge 2 and the divider is cleared on edge 3.
+cfg_clk (and ``cfg_clk_out``) is therefore low after edge 3 and first rises in
+its fixed phase on edge 4, then on every even-numbered edge. On edges 1 and 2
+it still toggles in its old phase. A dsp or cfg reset alone leaves cfg_clk
+running in its phase, so the register port keeps running through a dsp reset
+alone.
 
 Clock trees
 ~~~~~~~~~~~
@@ -543,6 +598,14 @@ The minimum lengths cover the synchronizer and pipeline (four cycles of the
 domain's clock), the crossing of the flush request to the other FIFO side
 (four mac cycles) and margin. A reset shorter than this is outside the
 specification. Power-on asserts all three resets together.
+
+The divider has no reset, so cfg_clk has no defined edge during the power-on
+reset, and the cfg registers take their reset only after the joint release.
+Counting edges as in Clocks, the AXI4-Lite ready outputs are low from edge 4
+(cfg_clk's first rise), provided that the master holds its valid outputs low.
+``s_axil_bvalid`` and ``s_axil_rvalid`` are low from edge 8 (cfg_clk's third
+rise), when the reset pipeline reaches the register file. Before these edges
+the five outputs are undefined.
 
 A port accepts transfers only when the logic behind it is out of reset.
 The synchronizer and the two plain flops take four edges of the domain's
@@ -632,6 +695,19 @@ The RTL is frozen at commit fdef650, the last change that a report called
 for (the coarse clock gate's enable, from the first clock-tree run). From here
 on an RTL change needs a reason from a report, a review finding or a failing
 test, and the runs records name it. Coverage runs in CI from the freeze on.
+
+One change has been made since, for a report. The sign-off run of run 008
+missed setup at SS by 82.3 ps on 102 endpoints. The worst path ran from the
+capture register (``u_capture.word[90]``) into the coarse estimator's first
+stage (``u_coarse.fourth_power[3].high_difference[7]``). It held 876 ps of
+logic, 93% of the period, across the length of the block and between two
+branches of the dsp tree that were 106 ps apart. The CORDIC's paired
+iterations 8 to 15 also missed by up to 10.5 ps. The coarse estimator now
+takes the word into a register of its own, forms the lag-one product in one
+stage and its part sums in the next, and gives every CORDIC iteration a stage.
+Its latency grows from 20 to 26 cycles, which the seed deadline above
+absorbs, so no other latency moves. The arithmetic is unchanged, and the model
+with it.
 
 Cell budget
 -----------

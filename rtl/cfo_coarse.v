@@ -11,19 +11,28 @@ module cfo_coarse (
 );
 
   // CONTROL PIPELINE
-  reg [5:0] start_delay;
-  reg [18:0] last_delay;
+  reg [7:0] start_delay;
+  reg [24:0] last_delay;
 
   always @(posedge clk) begin
     if (rst) begin
-      start_delay <= 6'd0;
-      last_delay <= 19'd0;
+      start_delay <= 8'd0;
+      last_delay <= 25'd0;
       seed_valid <= 1'b0;
     end else begin
-      start_delay <= {start_delay[4:0], start};
-      last_delay <= {last_delay[17:0], last};
-      seed_valid <= last_delay[18];
+      start_delay <= {start_delay[6:0], start};
+      last_delay <= {last_delay[23:0], last};
+      seed_valid <= last_delay[24];
     end
+  end
+
+  // INPUT REGISTER
+  // The capture register's word reaches this unit over a long, loaded route, so it is taken
+  // into a register of its own before any arithmetic.
+  reg [127:0] word;
+
+  always @(posedge clk) begin
+    word <= data;
   end
 
   // FOURTH POWER PER LANE
@@ -32,8 +41,8 @@ module cfo_coarse (
   // product has |p| <= 2^15, so |q| <= 2^16 and |r| stays within 2^16 + 2.
   // Each square splits its operand into high and low parts, p = p_high 2^9 + p_low. The
   // squared parts use a^2 - b^2 = (a + b)(a - b), and the real and imaginary middle terms
-  // share the product middle_shared. The part sums of the first square are formed with
-  // the lag-one product, those of the second square in a stage of their own.
+  // share the product middle_shared. The lag-one product and the part sums of each square
+  // take a stage each.
   wire [18*4-1:0] lane_real;
   wire [18*4-1:0] lane_imag;
 
@@ -43,18 +52,28 @@ module cfo_coarse (
       localparam integer EARLY = 64 * (lane / 2) + 16 * (lane % 2);
       localparam integer LATE = EARLY + 32;
 
-      wire signed [7:0] early_i = data[EARLY +: 8];
-      wire signed [7:0] early_q = data[EARLY + 8 +: 8];
-      wire signed [7:0] late_i = data[LATE +: 8];
-      wire signed [7:0] late_q = data[LATE + 8 +: 8];
+      wire signed [7:0] early_i = word[EARLY +: 8];
+      wire signed [7:0] early_q = word[EARLY + 8 +: 8];
+      wire signed [7:0] late_i = word[LATE +: 8];
+      wire signed [7:0] late_q = word[LATE + 8 +: 8];
 
-      // lag-one product and part sums
+      // lag-one product
       wire signed [16:0] lag_real = late_i * early_i + late_q * early_q;
       wire signed [16:0] lag_imag = late_q * early_i - late_i * early_q;
-      wire signed [7:0] lag_real_high = lag_real[16:9];
-      wire signed [7:0] lag_imag_high = lag_imag[16:9];
-      wire signed [9:0] lag_real_low = {1'b0, lag_real[8:0]};
-      wire signed [9:0] lag_imag_low = {1'b0, lag_imag[8:0]};
+
+      reg signed [16:0] lag_real_q;
+      reg signed [16:0] lag_imag_q;
+
+      always @(posedge clk) begin
+        lag_real_q <= lag_real;
+        lag_imag_q <= lag_imag;
+      end
+
+      // part sums
+      wire signed [7:0] lag_real_high = lag_real_q[16:9];
+      wire signed [7:0] lag_imag_high = lag_imag_q[16:9];
+      wire signed [9:0] lag_real_low = {1'b0, lag_real_q[8:0]};
+      wire signed [9:0] lag_imag_low = {1'b0, lag_imag_q[8:0]};
 
       reg signed [16:0] product_real;
       reg signed [16:0] product_imag;
@@ -64,8 +83,8 @@ module cfo_coarse (
       reg signed [9:0] low_difference;
 
       always @(posedge clk) begin
-        product_real <= lag_real;
-        product_imag <= lag_imag;
+        product_real <= lag_real_q;
+        product_imag <= lag_imag_q;
         high_sum <= lag_real_high + lag_imag_high;
         high_difference <= lag_real_high - lag_imag_high;
         low_sum <= lag_real_low + lag_imag_low;
@@ -193,8 +212,8 @@ module cfo_coarse (
   reg signed [29:0] sum_imag;
 
   always @(posedge clk) begin
-    sum_real <= (start_delay[5] ? 30'sd0 : sum_real) + real_0 + real_1 + real_2 + real_3;
-    sum_imag <= (start_delay[5] ? 30'sd0 : sum_imag) + imag_0 + imag_1 + imag_2 + imag_3;
+    sum_real <= (start_delay[7] ? 30'sd0 : sum_real) + real_0 + real_1 + real_2 + real_3;
+    sum_imag <= (start_delay[7] ? 30'sd0 : sum_imag) + imag_0 + imag_1 + imag_2 + imag_3;
   end
 
   // CORDIC START AND ITERATION 0
@@ -222,7 +241,7 @@ module cfo_coarse (
   reg [23:0] z_start;
 
   always @(posedge clk) begin
-    if (last_delay[6]) begin
+    if (last_delay[8]) begin
       x_start <= (sum_real ^ {30{real_negative}}) + (sum_imag ^ {30{imag_negative}})
                + real_negative + imag_negative;
       y_start <= start_positive ? imag_less_real : real_less_imag;
@@ -238,10 +257,7 @@ module cfo_coarse (
     24'd1238021
   };
 
-  // Bit i registers the result of iteration i. Iterations 1 to 7 get a stage each and
-  // 8 to 15 share stages in pairs, which fills the 20-cycle latency exactly.
-  localparam [15:1] REGISTER_AFTER = 15'b101_0101_0111_1111;
-
+  // Every iteration gets a stage, which fills the 26-cycle latency exactly.
   wire [28*16-1:0] x_chain;
   wire [30*16-1:0] y_chain;                    // entry i holds y in its low 30 - i bits
   wire [24*16-1:0] z_chain;
@@ -260,35 +276,25 @@ module cfo_coarse (
       wire negative = y[30-i];
       wire positive = ~negative;
 
-      // One adder each for x and y, with the subtrahend inverted and a carry in. z has both
-      // sums formed and selects late, since its sign arrives at the end of the y adder.
+      // One adder each for x and y, with the subtrahend inverted and a carry in.
       wire signed [28:0] x_wide = {1'b0, x};
       wire signed [28:0] x_shifted = {1'b0, x >> i};
       wire signed [28:0] y_shifted = y >>> i;
       wire signed [28:0] x_sum = x_wide + (y_shifted ^ {29{negative}}) + negative;
-      wire [27:0] x_next = x_sum[27:0];
-      wire signed [29-i:0] y_next = y + (x_shifted ^ {29{positive}}) + positive;
-      wire [23:0] z_next = positive ? z + angle : z - angle;
 
-      if (REGISTER_AFTER[i]) begin : stage
-        reg [27:0] x_q;
-        reg signed [29-i:0] y_q;
-        reg [23:0] z_q;
+      reg [27:0] x_q;
+      reg signed [29-i:0] y_q;
+      reg [23:0] z_q;
 
-        always @(posedge clk) begin
-          x_q <= x_next;
-          y_q <= y_next;
-          z_q <= z_next;
-        end
-
-        assign x_chain[28*i +: 28] = x_q;
-        assign y_chain[30*i +: 30] = {{i{y_q[29-i]}}, y_q};
-        assign z_chain[24*i +: 24] = z_q;
-      end else begin : pass
-        assign x_chain[28*i +: 28] = x_next;
-        assign y_chain[30*i +: 30] = {{i{y_next[29-i]}}, y_next};
-        assign z_chain[24*i +: 24] = z_next;
+      always @(posedge clk) begin
+        x_q <= x_sum[27:0];
+        y_q <= y + (x_shifted ^ {29{positive}}) + positive;
+        z_q <= positive ? z + angle : z - angle;
       end
+
+      assign x_chain[28*i +: 28] = x_q;
+      assign y_chain[30*i +: 30] = {{i{y_q[29-i]}}, y_q};
+      assign z_chain[24*i +: 24] = z_q;
     end
   endgenerate
 
@@ -309,7 +315,7 @@ module cfo_coarse (
   wire [23:0] z_final = y_17[13] ? z_below : z_above;
 
   always @(posedge clk) begin
-    if (last_delay[18]) begin
+    if (last_delay[24]) begin
       seed <= {{2{z_final[23]}}, z_final[23:2]};
     end
   end

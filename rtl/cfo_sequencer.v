@@ -180,7 +180,7 @@ module cfo_sequencer #(
       derotator_hold <= 3'd0;
     end else begin
       if (head_last) begin
-        coarse_hold <= 5'd20;
+        coarse_hold <= 5'd26;
       end else if (coarse_hold != 5'd0) begin
         coarse_hold <= coarse_hold - 5'd1;
       end
