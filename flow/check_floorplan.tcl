@@ -43,16 +43,18 @@ foreach inst [$floorplan_block getInsts] {
 }
 set floorplan_core [$floorplan_block getCoreArea]
 set floorplan_utilization [expr {100.0 * $area / ([$floorplan_core dx] * double([$floorplan_core dy]))}]
+# The outline is fixed, so this is a measured figure, reported against the starting target.
 lappend figures [format "utilization at the floorplan %.2f %%" $floorplan_utilization]
-if {![near $floorplan_utilization [expr {100 * $utilization}] 1.0]} {
-    fail [format "utilization at the floorplan is %.2f %%, not %.0f +- 1" $floorplan_utilization [expr {100 * $utilization}]]
-}
 
 # ASPECT RATIO
 set aspect [expr {[$core dx] / double([$core dy])}]
 lappend figures [format "core %.3f x %.3f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
-if {![near $aspect $aspect_ratio 0.05]} {
-    fail [format "core aspect ratio is %.3f, not %.2f +- 0.05" $aspect $aspect_ratio]
+if {![near [um [$core dx]] $core_width 0.001] || ![near [um [$core dy]] $core_height 0.001]} {
+    fail [format "core is %.3f x %.3f um, not the fixed outline of %.3f x %.3f um" \
+        [um [$core dx]] [um [$core dy]] $core_width $core_height]
+}
+if {![near $aspect [expr {$core_width / $core_height}] 0.05]} {
+    fail [format "core aspect ratio is %.3f, not %.2f +- 0.05" $aspect [expr {$core_width / $core_height}]]
 }
 
 # MACROS

@@ -58,13 +58,12 @@ if {![file exists $floorplan_report]} {
     set found {}
     foreach line $lines {
         if {[regexp {^utilization at the floorplan ([0-9.]+) %$} $line -> value]} {
-            figure floorplan_utilization $value % [format "%g+-1" [expr {100 * $utilization}]] \
-                [floorplan_verdict {^utilization at the floorplan}]
+            figure floorplan_utilization $value % [format "start%g" [expr {100 * $utilization}]] measured
             lappend found utilization
         } elseif {[regexp {^core ([0-9.]+) x ([0-9.]+) um, aspect ([0-9.]+)$} $line -> width height aspect]} {
-            figure core_width $width um - PASS
-            figure core_height $height um - PASS
-            figure core_aspect $aspect - [format "%g+-0.05" $aspect_ratio] [floorplan_verdict {^core aspect ratio}]
+            figure core_width $width um [format %.3f $core_width] [floorplan_verdict {^core is}]
+            figure core_height $height um [format %.3f $core_height] [floorplan_verdict {^core is}]
+            figure core_aspect $aspect - [format "%.3f+-0.05" [expr {$core_width / $core_height}]] [floorplan_verdict {^core aspect ratio}]
             lappend found core
         } elseif {[regexp {^channel (\d+) ([0-9.]+) um$} $line -> pair width]} {
             figure channel_$pair $width um >0 [floorplan_verdict "^pair $pair "]

@@ -54,8 +54,9 @@ set scan_enable_port scan_en
 set scan_exclude {u_clocks.divider *.u_first *.u_second}  ;# the divider and the synchronizers stay off the chains
 
 # FLOORPLAN
-set utilization 0.54
-set aspect_ratio 1.3
+set core_width 240.030               ;# fixed outline, sized for 54% at the RTL freeze
+set core_height 184.680
+set utilization 0.54                 ;# starting target, reported against the measured figure
 set core_margin 2.16                 ;# common multiple of the row height and the M4 pitch
 set site asap7sc7p5t
 set row_height 0.27

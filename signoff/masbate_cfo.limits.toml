@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000
+cells = 100000                 # planned size: about 97,000 synthesized cells at N_ENGINES = 2
 
 [limits]
 ir_drop_pct = 3
@@ -98,3 +98,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_first_word_overhead"
 max = 64
+
+# Outline of the frozen netlist at 54% starting utilization:
+# die 244.350 x 189.000 um (core 240.030 x 184.680 um). It is fixed from here on.
+[[goal]]
+figure = "die_area_um2"
+max = 46183
