@@ -35,7 +35,7 @@ Ports
      -
      - N
      - forwarded cfg_clk (dsp_clk divided by two); the AXI4-Lite master is
-       timed against it
+       timed against it; phase after a joint reset as in Reset sequence
    * - ``dsp_rst_n``, ``cfg_rst_n``, ``mac_rst_n``
      - in
      - 1 each
@@ -178,6 +178,43 @@ Ports
      - chain outputs (tied low in the RTL)
 
 AXI4-Lite prot signals are not carried: the block has one privilege level.
+
+Reset sequence
+--------------
+
+The joint reset is the time in which ``dsp_rst_n`` and ``cfg_rst_n`` are
+both low, as at power-on, which asserts all three resets together. We number
+the ``dsp_clk`` rising edges from its release. Edge 1 is the first rising
+edge at which ``dsp_rst_n`` or ``cfg_rst_n`` is sampled high after both were
+sampled low. When all resets rise together, this is the first edge at which
+they are all seen released. A release inside the sampling window of the
+synchronizer can be seen one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ``cfg_clk_out``
+     - AXI4-Lite outputs after power-on
+   * - 1 and 2
+     - toggles in the phase it had before the release (undefined after
+       power-on)
+     - undefined
+   * - 3
+     - low (the divider is cleared)
+     - undefined
+   * - 4
+     - first rise in the fixed phase, then a rise on every even-numbered
+       edge
+     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` low
+   * - 8
+     - third rise
+     - ``s_axil_bvalid`` and ``s_axil_rvalid`` low as well
+
+The ready outputs are low from edge 4 provided that the master holds its
+valid outputs low, as AXI4-Lite requires of a master in reset. All five stay
+low until the cfg logic leaves reset. A reset of ``dsp_rst_n`` or
+``cfg_rst_n`` alone leaves ``cfg_clk_out`` running in its phase.
 
 Sample streams
 --------------
@@ -373,8 +410,11 @@ AXI4-Lite behaviour
   bytes are merged with the current value before it is made legal. A write to
   a counter clears it if any strobe is set. A write with no strobe set changes
   nothing and answers OKAY.
-- While cfg_clk's logic is in reset all ready and valid outputs are low; a
-  transfer in progress is abandoned.
+- From the third rising edge of ``cfg_clk_out`` after ``cfg_rst_n`` falls
+  until the cfg logic leaves reset, all ready and valid outputs are low and a
+  transfer in progress is abandoned. During the power-on reset they are
+  undefined, because cfg_clk has no defined edge before the joint release.
+  They are low from the edges given in Reset sequence.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -121,6 +121,7 @@ def stimulus(name):
         "d": (14, 300, 30, 0.012), "e": (15, 300, 110, -0.055), "f": (16, 300, 64, -0.101),
         "g": (17, 300, 80, 0.074), "h": (18, 300, 50, -0.023), "i": (19, 300, 70, 0.0),
         "j": (20, 300, 90, 0.045), "k": (21, 300, 35, -0.066), "l": (22, 300, 64, 0.089),
+        "m": (23, 300, 48, -0.118),
     }
     seed, count, amplitude, frequency = table[name]
     return LIBRARY.burst(name, seed, count, amplitude, frequency, noise=2.0 + amplitude / 25.0)
@@ -630,7 +631,13 @@ def run_short():
             s.grant(begin + 22, (10 + j) % 16, lengths[j], alloc_id=0x2A0 + j, onu_id=900 + j, tag=0x5A5A0 + j)
     s.write(start + 5 * spacing + 40, "GAIN_2", 0x0830)
     s.write(start + 9 * spacing + 40, "GAIN_0", 0x0305, strobe=0x2)
-    finish = start + (count - 1) * spacing + 2 * head + 56 + spacing
+
+    # lower edge of the West amplitude range, near the edge of the seed range
+    low = start + count * spacing + 40
+    number = (10 + count) % 16
+    s.grant(low - 40, number, spacing, alloc_id=0x2A0 + count, onu_id=900 + count, tag=0x5A5A0 + count)
+    s.burst(low, number, stimulus("m"), spacing)
+    finish = low + 2 * head + 56 + spacing
     cycle = counter_reads(s, finish + 30)
     cycle = info_and_snapshot(s, cycle)
     cycle = s.read(cycle, "GAIN_0")

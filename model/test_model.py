@@ -5,6 +5,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cfo_model as m  # noqa: E402
+import gen_cases  # noqa: E402
 
 failures = []
 
@@ -67,6 +68,29 @@ for frequency in (0.0, 0.01, -0.03, 0.07, -0.1, 0.12):
     seed = m.coarse_seed(tone_words(frequency, 0.3, 64, qpsk=True))
     check(abs(to_turns(seed) - frequency) < 2e-3, f"seed of a tone at {frequency} is {to_turns(seed):.5f}")
 check(m.coarse_seed([0] * 32) == sum(m.CORDIC_ANGLES) >> 2, "seed of silence turns every step positive")
+
+# SEED OVER THE WEST AMPLITUDE RANGE
+# Noisy bursts as the case generator makes them, across the seed range. At 24 per axis every fourth-power term
+# rounds to zero, which the bound must reject.
+SEED_BOUNDS = {32: 4e-3, 512: 1.5e-3}
+
+
+def worst_seed_error(amplitude, head_length):
+    worst = 0.0
+    for index, frequency in enumerate((-0.12, -0.07, -0.02, 0.0, 0.03, 0.08, 0.12)):
+        for repeat in range(2):
+            words = gen_cases.qpsk_burst(300 + 10 * index + repeat, head_length, amplitude, frequency,
+                                         noise=2.0 + amplitude / 25.0)
+            error = (to_turns(m.coarse_seed(words)) - frequency + 0.5) % 1.0 - 0.5
+            worst = max(worst, abs(error))
+    return worst
+
+
+for amplitude in (48, 88):
+    for head_length, bound in SEED_BOUNDS.items():
+        error = worst_seed_error(amplitude, head_length)
+        check(error < bound, f"seed error {error:.5f} at {amplitude} per axis, H = {head_length}")
+check(worst_seed_error(24, 32) > SEED_BOUNDS[32], "seed at 24 per axis rejected by the bound")
 
 # SELECTOR PHASE ARITHMETIC
 results = [(1000, 5000, 90), (2000, 7000, 80), (3000, 9000, 80), (4000, 11000, 100)]

@@ -268,6 +268,52 @@ module masbate_cfo_tb;
     join_none
   endtask
 
+  // CFG CLOCK PHASE AFTER A JOINT RELEASE
+  // Edge 1 is the first dsp_clk rising edge at which dsp_rst_n or cfg_rst_n is seen high after both were seen
+  // low. The divider keeps its old phase through edges 1 and 2, is cleared on edge 3 and so first rises in its
+  // fixed phase on edge 4. The level is sampled half a cycle after each edge.
+  localparam int JOINT_EDGES = 8;
+
+  bit joint_low = 1'b0;
+  int joint_step = 0;
+  int unsigned joint_edge = 0;
+  logic cfg_settled = 1'b0;
+  logic cfg_before_joint = 1'b0;
+
+  always @(posedge dsp_clk) begin
+    if (dsp_rst_n === 1'b0 && cfg_rst_n === 1'b0) begin
+      joint_low = 1'b1;
+      joint_step = 0;
+    end else if (joint_low) begin
+      joint_low = 1'b0;
+      joint_step = 1;
+      joint_edge = edge_count + 1;
+      cfg_before_joint = cfg_settled;
+    end else if (joint_step > 0 && joint_step < JOINT_EDGES) begin
+      joint_step = joint_step + 1;
+    end else begin
+      joint_step = 0;
+    end
+  end
+
+  always @(negedge dsp_clk) begin
+    logic expected;
+    if (joint_step > 0 && !scan_active) begin
+      case (joint_step)
+        1: expected = ~cfg_before_joint;
+        2: expected = cfg_before_joint;
+        default: expected = (joint_step % 2 == 0);
+      endcase
+      if (cfg_clk_out !== expected)
+        fail($sformatf("cfg_clk_out %b after edge %0d of the joint release at edge %0d, expected %b",
+                       cfg_clk_out, joint_step, joint_edge, expected));
+      else if (joint_step == JOINT_EDGES)
+        $display("NOTE joint reset released at edge %0d, cfg_clk_out low after its edge 3 and rising on edge 4",
+                 joint_edge);
+    end
+    cfg_settled = cfg_clk_out;
+  end
+
   // SCAN SHIFT
   task automatic scan_shift(input int cycles);
     fork

@@ -253,6 +253,48 @@ module reset_xcheck_tb;
     end
   end
 
+  // AXI4-LITE OUTPUTS AFTER THE JOINT RELEASE
+  // cfg_clk has no known edge until the joint release clears the divider, and its first rise is dsp edge 4. With
+  // the valid inputs low, the ready outputs are low from that cfg edge on. The valid outputs wait for the reset
+  // pipeline, which reaches the register file on the third cfg edge (dsp edge 8). Each must be known and low
+  // from its edge until the cfg outputs are checked in full.
+  localparam READY_KNOWN_EDGE = 4;
+  localparam VALID_KNOWN_EDGE = 8;
+
+  integer ready_samples = 0;
+  integer valid_samples = 0;
+  integer window_failures = 0;
+
+  task window_check;
+    input [8*16-1:0] name;
+    input            value;
+    begin
+      if (value !== 1'b0) begin
+        if (window_failures == 0) begin
+          $display("FAIL %0s is %b after dsp edge %0d of the joint release, expected known and low", name, value,
+                   dsp_edges);
+        end
+        window_failures = window_failures + 1;
+      end
+    end
+  endtask
+
+  always @(negedge dsp_clk) begin
+    if (released && !cfg_armed) begin
+      if (dsp_edges >= READY_KNOWN_EDGE) begin
+        ready_samples = ready_samples + 1;
+        window_check("s_axil_awready", s_axil_awready);
+        window_check("s_axil_wready", s_axil_wready);
+        window_check("s_axil_arready", s_axil_arready);
+      end
+      if (dsp_edges >= VALID_KNOWN_EDGE) begin
+        valid_samples = valid_samples + 1;
+        window_check("s_axil_bvalid", s_axil_bvalid);
+        window_check("s_axil_rvalid", s_axil_rvalid);
+      end
+    end
+  end
+
   // EAST PORT
   integer east_words = 0;
   integer east_first = 0;
@@ -501,6 +543,14 @@ module reset_xcheck_tb;
       end
       total_samples = total_samples + entry_samples[e];
       total_unknown = total_unknown + entry_unknown[e];
+    end
+    $display("AXI4-Lite outputs in reset: %0d samples from dsp edge %0d, %0d from dsp edge %0d, %0d not known and low",
+             ready_samples, READY_KNOWN_EDGE, valid_samples, VALID_KNOWN_EDGE, window_failures);
+    if (ready_samples == 0 || valid_samples == 0) begin
+      fail("AXI4-Lite outputs in reset not sampled");
+    end
+    if (window_failures != 0) begin
+      failures = failures + 1;
     end
     if (sram_unknown != 0) begin
       $display("FAIL %0d SRAM accesses with an unknown enable, write or row", sram_unknown);
