@@ -56,7 +56,7 @@ $(BUILD_DIR)/report.stamp: $(BUILD_DIR)/placed.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/report.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/stitch.stamp: $(BUILD_DIR)/placed.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl)
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl flow/fanout_trees.tcl)
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/scan.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/cts.tcl $(SDC_FILES))
@@ -102,8 +102,15 @@ $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repair.stamp
 	cat $(BUILD_DIR)/reports/hold_cells_func.txt $(BUILD_DIR)/reports/hold_cells_shift.txt | sed '/^$$/d' \
 		> $(BUILD_DIR)/reports/hold_cells.txt
 
+# One session for each mode and corner on the global routes, then the detailed route.
+ROUTE_STEPS := design hold_func_FF hold_func_SS hold_shift_FF hold_shift_SS detail
+
 $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.stamp
-	$(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl
+	for step in $(ROUTE_STEPS); do \
+		ROUTE_STEP=$$step $(OPENROAD) -log $(LOG_DIR)/route_$$step.log flow/route.tcl || exit 1; \
+	done
+	cat $(BUILD_DIR)/reports/route_*.txt > $(BUILD_DIR)/reports/route.txt
+	cat $(BUILD_DIR)/reports/hold_cells_route_*.txt | sed '/^$$/d' > $(BUILD_DIR)/reports/hold_cells_route.txt
 	cat $(addprefix $(BUILD_DIR)/reports/hold_cells_,func.txt shift.txt route.txt) | sed '/^$$/d' \
 		> $(BUILD_DIR)/reports/hold_cells.txt
 
@@ -165,7 +172,7 @@ ci-place: $(BUILD_DIR)/global.odb
 
 # CI: chains stitched on the globally placed database, and flushed in simulation.
 $(BUILD_DIR)/global_stitch.stamp: $(BUILD_DIR)/global.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl)
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl flow/fanout_trees.tcl)
 
 $(BUILD_DIR)/global_scan.odb: $(BUILD_DIR)/global_stitch.stamp
 	STITCH_INPUT=global STITCH_OUTPUT=global_scan $(OPENROAD) -log $(LOG_DIR)/global_stitch.log flow/stitch.tcl

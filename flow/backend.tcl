@@ -16,6 +16,8 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30        ;# um
 set branch_move_limit 20.0           ;# um between a tree buffer and the middle of its loads
 set clock_trim_limit 25.0            ;# ps a leaf may trail its domain's mean
+set port_leaf_limit 15.0             ;# ps between a port register and the port-register mean, a third of the 47 ps check
+set port_leaf_buffer BUFx8_ASAP7_75t_SL
 set divider_instance u_clocks.divider
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 70.0             ;# ps at the slow corner, about 40 ps at the fast one
@@ -32,3 +34,18 @@ set route_slew_margin 10             ;# percent, since run 007 left 15 pins over
 
 # ROUTING
 set layer_adjustment 0.25
+
+# FANOUT TREES
+set fanout_leaf_buffer BUFx8_ASAP7_75t_L
+set fanout_branch_buffer BUFx12f_ASAP7_75t_L
+set fanout_port_buffer BUFx12f_ASAP7_75t_L
+set fanout_leaf_size 24              ;# SE pins a leaf buffer drives
+set fanout_leaf_diameter 30          ;# um
+set fanout_branch_size 8
+set fanout_branch_diameter 60        ;# um, doubled where a level would not halve the buffers
+set fanout_repeater_spacing 60       ;# um, from the port buffer to the root of the tree
+set fanout_slew_target 100           ;# ps at SS with placement parasitics, against the 320 ps limit
+set fanout_check_loads 64            ;# other nets above this many loads are checked after routing
+
+# ECO
+set eco_slew_buffer BUFx4_ASAP7_75t_L  ;# drives the far loads of a net that repair_design leaves over the slew limit

@@ -207,6 +207,125 @@ estimate_parasitics -placement
 set dsp_arrival [mean_arrival $dsp_pins]
 puts [format "late leaves moved: %d, dsp leaves %.1f ps before, %.1f ps after" $moved $mean $dsp_arrival]
 
+# PORT REGISTERS
+# Port budgets count from the mean arrival at the registers on port paths, and each of those registers
+# must lie near that mean. The West capture register spans leaves of two branch depths, and a few port
+# registers hang on branch nets. The port registers more than port_leaf_limit from the mean are taken off
+# their leaves.
+proc port_register_pins {clock} {
+    set pins {}
+    set registers [concat \
+        [get_fanout -from [get_ports -quiet {s_axis_* s_axil_* mac_grant_*} -filter "direction == input"] -endpoints_only -only_cells -trace_arcs timing] \
+        [get_fanin -to [get_ports -quiet {m_axis_* s_axil_* mac_grant_*} -filter "direction == output"] -startpoints_only -only_cells -trace_arcs timing]]
+    set clock_registers {}
+    foreach register [all_registers -clock $clock] {
+        dict set clock_registers [get_full_name $register] 1
+    }
+    set seen {}
+    foreach register $registers {
+        set name [get_full_name $register]
+        if {![dict exists $clock_registers $name] || [dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        foreach pin [get_pins -quiet -of_objects $register -filter "is_clock"] {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set port_pins [port_register_pins dsp_clk]
+set port_names {}
+foreach pin $port_pins {
+    lappend port_names [get_full_name $pin]
+}
+set port_mean [mean_arrival $port_pins]
+set port_groups {}
+foreach pin $port_pins {
+    set name [[[sta::sta_to_db_pin $pin] getNet] getName]
+    if {abs([pin_arrival $pin] - $port_mean) > $port_leaf_limit && [dict exists $ungated $name]} {
+        dict lappend port_groups $name [get_full_name $pin]
+    }
+}
+
+# Each group of far port registers on one leaf gets a leaf buffer of its own at their centre. Its input
+# hangs on the ungated tree net that brings the group to the mean, estimated first and then measured,
+# as for the SRAM taps below.
+set port_buffer_master [$db findMaster $port_leaf_buffer]
+set candidates [tap_candidates $trunk]
+set index 0
+set port_taps {}
+dict for {name pin_names} $port_groups {
+    set buffer [odb::dbInst_create $block $port_buffer_master port_leaf_buffer_$index]
+    set net [odb::dbNet_create $block port_leaf_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach pin_name $pin_names {
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        $iterm disconnect
+        $iterm connect $net
+        lassign [lrange [$iterm getAvgXY] end-1 end] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $pin_names]}]
+    set y [expr {$y / [llength $pin_names]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set port_taps port_leaf_buffer_$index [list $pin_names $x $y $sram_buffer_delay]
+    incr index
+}
+detailed_placement
+
+for {set round 0} {$round < 3} {incr round} {
+    dict for {buffer_name tap} $port_taps {
+        lassign $tap pin_names x y offset
+        set buffer [$block findInst $buffer_name]
+        lassign [$buffer getLocation] x y
+        set input [$buffer findITerm A]
+        set best [nearest_tap $candidates [expr {$port_mean - $offset}] $x $y]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    dict for {buffer_name tap} $port_taps {
+        lassign $tap pin_names x y offset
+        set input_arrival [pin_arrival [get_pins $buffer_name/A]]
+        set offset [expr {[mean_arrival [get_pins $pin_names]] - $input_arrival}]
+        dict set port_taps $buffer_name [list $pin_names $x $y $offset]
+    }
+    set port_pins [get_pins $port_names]
+    set spread 0.0
+    foreach pin $port_pins {
+        set spread [expr {max($spread, abs([pin_arrival $pin] - $port_mean))}]
+    }
+    puts [format "port leaves: %d buffers for %d of %d registers, mean %.1f ps, farthest %.1f ps from it" \
+        [dict size $port_taps] [llength [concat {*}[dict values $port_groups]]] [llength $port_pins] \
+        [mean_arrival $port_pins] $spread]
+    set port_mean [mean_arrival $port_pins]
+    if {$round == 0 || $spread < $best_spread} {
+        set best_spread $spread
+        set best_taps {}
+        foreach buffer_name [dict keys $port_taps] {
+            dict set best_taps $buffer_name [[[$block findInst $buffer_name] findITerm A] getNet]
+        }
+    }
+}
+
+# The taps of the round with the smallest spread stay.
+dict for {buffer_name net} $best_taps {
+    set input [[$block findInst $buffer_name] findITerm A]
+    $input disconnect
+    $input connect $net
+}
+estimate_parasitics -placement
+set dsp_arrival [mean_arrival $dsp_pins]
+
 # DIVIDER TAP
 # The tree builder balanced the divider as a dsp leaf. It moves to the trunk, so that the cfg leaves come
 # out level with the dsp leaves, and further down the trunk if they then come out early.
@@ -380,6 +499,12 @@ foreach clock {dsp_clk cfg_clk mac_clk} {
     foreach bin [lsort -integer [dict keys $bins]] {
         puts $file [format "%-8s %4d ps %5d" $clock $bin [dict get $bins $bin]]
     }
+}
+foreach pin [get_pins $port_names] {
+    dict incr port_bins [expr {int([pin_arrival $pin] / 10) * 10}]
+}
+foreach bin [lsort -integer [dict keys $port_bins]] {
+    puts $file [format "%-8s %4d ps %5d" dsp_port $bin [dict get $port_bins $bin]]
 }
 close $file
 

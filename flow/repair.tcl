@@ -43,10 +43,11 @@ set log [list [summary "$mode start"]]
 
 if {$mode eq "func"} {
     # DESIGN REPAIR
-    # scan_en is freed while the resizer works, because it leaves nets under case analysis alone.
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    # test_mode is freed while the resizer works, because it leaves nets under case analysis alone. The
+    # scan_en tree is built at the stitch stage and its nets are dont_touch.
+    unset_case_analysis [get_ports test_mode]
     repair_design
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set_case_analysis 0 [get_ports test_mode]
     global_connect
     detailed_placement
     estimate_parasitics -placement

@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
     }
     lassign [$inst getLocation] x y
     lappend flops [list [$inst getName] $domain $x $y]
+    dict set flop_tree [$inst getName] [[[$clock_net getFirstOutput] getInst] getName]
 }
 
 # ORDER
@@ -92,6 +93,28 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend chains [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
 }
+
+# Within a chain, the flops of one clock tree follow each other: the free-running tree first, then each
+# gated tree. A hop between trees runs over the long unshared part of both clock paths, whose variation
+# took most of the shift-mode hold buffers of run 008 (1,561 of the 1,962 on chain hops).
+set regrouped {}
+foreach members $chains {
+    set keyed {}
+    set position 0
+    foreach member $members {
+        lassign $member name domain
+        set tree [dict get $flop_tree $name]
+        set gated [expr {$tree eq [dict get $clock_muxes $domain] ? 0 : 1}]
+        lappend keyed [list [lsearch -exact $scan_domain_order $domain] $gated $tree $position $member]
+        incr position
+    }
+    set sorted [lsort -integer -index 3 $keyed]
+    set sorted [lsort -index 2 $sorted]
+    set sorted [lsort -integer -index 1 $sorted]
+    set sorted [lsort -integer -index 0 $sorted]
+    lappend regrouped [lmap entry $sorted {lindex $entry 4}]
+}
+set chains $regrouped
 
 # TIE CELLS
 # Scan replacement tied every SI low. Those ties and their nets go before the chains are joined.
@@ -228,6 +251,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend summary [llength $members]
 }
 close $report
+
+source [file join [file dirname [info script]] fanout_trees.tcl]
 
 # LEGALIZATION
 global_connect

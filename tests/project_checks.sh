@@ -39,6 +39,26 @@ targets_catch_spoiled() {
     openroad -no_init -no_splash -threads "$threads" -exit flow/spoil_targets.tcl
 }
 
+fanout_nets() {
+  BUILD_DIR=$build openroad -no_init -no_splash -threads "$threads" -exit flow/check_fanout_nets.tcl
+}
+
+fanout_nets_spoiled() {
+  FANOUT_SPOIL=1 fanout_nets
+}
+
+hold_classes() {
+  BUILD_DIR=$build openroad -no_init -no_splash -threads "$threads" -exit flow/hold_classes.tcl
+}
+
+# A hold cell list that names a cell the database does not hold.
+hold_classes_missing() {
+  local list=$log_dir/hold_cells_missing/hold_cells.txt
+  mkdir -p "$(dirname "$list")"
+  { cat "$build/reports/hold_cells.txt"; echo hold_missing_0; } > "$list"
+  HOLD_CELLS=$list hold_classes
+}
+
 # A check shown a known-bad input must fail on it (exit 1), not stop for want of a tool (exit 2).
 fails() {
   "$@"
@@ -51,6 +71,10 @@ step four_state_reset_netlist env NETLIST="$build/final.v" bash tests/run_reset_
 step targets measure_targets
 step scan_shift_catches_swap fails bash tests/run_scan_shift.sh --spoil swap "$build/final.v" "$build/reports/scan_chains.txt"
 step targets_catch_spoiled targets_catch_spoiled
+step fanout_nets fanout_nets
+step fanout_nets_catch_spoiled fails fanout_nets_spoiled
+step hold_classes_catch_missing fails hold_classes_missing
+step hold_classes hold_classes
 
 # RTL
 step four_state_reset bash tests/run_reset_xcheck.sh
