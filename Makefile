@@ -95,12 +95,16 @@ $(BUILD_DIR)/scan.odb: $(BUILD_DIR)/stitch.stamp
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.stamp
 	$(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl
 
-# Hold in shift mode is repaired in a session of its own, on the functionally repaired database.
+# One session for each mode and corner: setup and slew in func at SS, then hold in each.
+REPAIR_STEPS := func_SS func_FF shift_FF shift_SS
+
 $(BUILD_DIR)/repaired.odb: $(BUILD_DIR)/repair.stamp
-	REPAIR_MODE=func $(OPENROAD) -log $(LOG_DIR)/repair_func.log flow/repair.tcl
-	REPAIR_MODE=shift $(OPENROAD) -log $(LOG_DIR)/repair_shift.log flow/repair.tcl
-	cat $(BUILD_DIR)/reports/hold_cells_func.txt $(BUILD_DIR)/reports/hold_cells_shift.txt | sed '/^$$/d' \
-		> $(BUILD_DIR)/reports/hold_cells.txt
+	for step in $(REPAIR_STEPS); do \
+		REPAIR_STEP=$$step $(OPENROAD) -log $(LOG_DIR)/repair_$$step.log flow/repair.tcl || exit 1; \
+	done
+	cat $(foreach step,$(REPAIR_STEPS),$(BUILD_DIR)/reports/repair_$(step).txt) > $(BUILD_DIR)/reports/repair.txt
+	cat $(foreach step,$(REPAIR_STEPS),$(BUILD_DIR)/reports/hold_repair_$(step).txt) | sed '/^$$/d' \
+		> $(BUILD_DIR)/reports/hold_cells_repair.txt
 
 # One session for each mode and corner on the global routes, then the detailed route.
 ROUTE_STEPS := design hold_func_FF hold_func_SS hold_shift_FF hold_shift_SS detail
@@ -109,10 +113,10 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.stamp
 	for step in $(ROUTE_STEPS); do \
 		ROUTE_STEP=$$step $(OPENROAD) -log $(LOG_DIR)/route_$$step.log flow/route.tcl || exit 1; \
 	done
-	cat $(BUILD_DIR)/reports/route_*.txt > $(BUILD_DIR)/reports/route.txt
-	cat $(BUILD_DIR)/reports/hold_cells_route_*.txt | sed '/^$$/d' > $(BUILD_DIR)/reports/hold_cells_route.txt
-	cat $(addprefix $(BUILD_DIR)/reports/hold_cells_,func.txt shift.txt route.txt) | sed '/^$$/d' \
-		> $(BUILD_DIR)/reports/hold_cells.txt
+	cat $(foreach step,$(filter-out detail,$(ROUTE_STEPS)),$(BUILD_DIR)/reports/route_$(step).txt) \
+		> $(BUILD_DIR)/reports/route.txt
+	cat $(foreach step,$(filter hold_%,$(ROUTE_STEPS)),$(BUILD_DIR)/reports/hold_route_$(step).txt) \
+		| sed '/^$$/d' > $(BUILD_DIR)/reports/hold_cells_route.txt
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl

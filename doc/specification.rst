@@ -703,8 +703,9 @@ stage (``u_coarse.fourth_power[3].high_difference[7]``). It held 876 ps of
 logic, 93% of the period, across the length of the block and between two
 branches of the dsp tree that were 106 ps apart. The CORDIC's paired
 iterations 8 to 15 also missed by up to 10.5 ps. The coarse estimator now
-takes the word into a register of its own, forms the lag-one product in one
-stage and its part sums in the next, and gives every CORDIC iteration a stage.
+takes the word into a register of its own, forms the four symbol products in
+one stage and the lag-one product with its part sums in the next, and gives
+every CORDIC iteration a stage.
 Its latency grows from 20 to 26 cycles, which the seed deadline above
 absorbs, so no other latency moves. The arithmetic is unchanged, and the model
 with it.

@@ -84,7 +84,10 @@ foreach inst [$block getInsts] {
 puts "tree buffers moved to their loads: $moved"
 detailed_placement
 
+# The port budgets take the register nearest the mean clock arrival as their reference, chosen when the
+# constraints are read, so the parasitics come first.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $root_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -18,9 +18,7 @@ set ::clock_tree_built 1
 set_thread_count $threads
 read_kit_libs $repair_vts $corner
 read_db $build_dir/$input
-read_sdc $root_dir/constraints/$mode.sdc
 source $platform_dir/setRC.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
@@ -66,8 +64,12 @@ if {$step eq "detail"} {
 }
 
 # GLOBAL ROUTE
+# The port budgets take the register nearest the mean clock arrival as their reference, chosen when the
+# constraints are read, so the parasitics of the global routes come first.
 global_route -congestion_report_file $report_dir/congestion_$step.rpt -verbose
 estimate_parasitics -global_routing
+read_sdc $root_dir/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 set log [list [summary "$step $mode start"]]
 
 # REPAIR ON THE GLOBAL ROUTES
@@ -97,7 +99,7 @@ lappend log [summary "$step $mode repaired"]
 lappend log "$step added [llength $added] cells"
 
 if {$step ne "design"} {
-    set file [open $report_dir/hold_cells_route_$step.txt w]
+    set file [open $report_dir/hold_route_$step.txt w]
     puts $file [join [lsort $added] "\n"]
     close $file
 }

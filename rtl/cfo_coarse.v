@@ -41,8 +41,9 @@ module cfo_coarse (
   // product has |p| <= 2^15, so |q| <= 2^16 and |r| stays within 2^16 + 2.
   // Each square splits its operand into high and low parts, p = p_high 2^9 + p_low. The
   // squared parts use a^2 - b^2 = (a + b)(a - b), and the real and imaginary middle terms
-  // share the product middle_shared. The lag-one product and the part sums of each square
-  // take a stage each.
+  // share the product middle_shared. The four symbol products take a stage, the lag-one
+  // product with the first square's part sums the next, and the second square's part sums
+  // a stage of their own.
   wire [18*4-1:0] lane_real;
   wire [18*4-1:0] lane_imag;
 
@@ -57,23 +58,28 @@ module cfo_coarse (
       wire signed [7:0] late_i = word[LATE +: 8];
       wire signed [7:0] late_q = word[LATE + 8 +: 8];
 
-      // lag-one product
-      wire signed [16:0] lag_real = late_i * early_i + late_q * early_q;
-      wire signed [16:0] lag_imag = late_q * early_i - late_i * early_q;
-
-      reg signed [16:0] lag_real_q;
-      reg signed [16:0] lag_imag_q;
+      // symbol products
+      reg signed [15:0] real_real;
+      reg signed [15:0] imag_imag;
+      reg signed [15:0] imag_real;
+      reg signed [15:0] real_imag;
 
       always @(posedge clk) begin
-        lag_real_q <= lag_real;
-        lag_imag_q <= lag_imag;
+        real_real <= late_i * early_i;
+        imag_imag <= late_q * early_q;
+        imag_real <= late_q * early_i;
+        real_imag <= late_i * early_q;
       end
 
+      // lag-one product
+      wire signed [16:0] lag_real = real_real + imag_imag;
+      wire signed [16:0] lag_imag = imag_real - real_imag;
+
       // part sums
-      wire signed [7:0] lag_real_high = lag_real_q[16:9];
-      wire signed [7:0] lag_imag_high = lag_imag_q[16:9];
-      wire signed [9:0] lag_real_low = {1'b0, lag_real_q[8:0]};
-      wire signed [9:0] lag_imag_low = {1'b0, lag_imag_q[8:0]};
+      wire signed [7:0] lag_real_high = lag_real[16:9];
+      wire signed [7:0] lag_imag_high = lag_imag[16:9];
+      wire signed [9:0] lag_real_low = {1'b0, lag_real[8:0]};
+      wire signed [9:0] lag_imag_low = {1'b0, lag_imag[8:0]};
 
       reg signed [16:0] product_real;
       reg signed [16:0] product_imag;
@@ -83,8 +89,8 @@ module cfo_coarse (
       reg signed [9:0] low_difference;
 
       always @(posedge clk) begin
-        product_real <= lag_real_q;
-        product_imag <= lag_imag_q;
+        product_real <= lag_real;
+        product_imag <= lag_imag;
         high_sum <= lag_real_high + lag_imag_high;
         high_difference <= lag_real_high - lag_imag_high;
         low_sum <= lag_real_low + lag_imag_low;
