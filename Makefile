@@ -15,7 +15,7 @@ export TERM := xterm
 export QT_QPA_PLATFORM := offscreen
 export BUILD_DIR THREADS N_ENGINES RTL_FILES
 
-.PHONY: all synth synth-modules floorplan pdn place report stitch cts repair route final gds final-report signoff check check-floorplan check-floorplan-fails ci-place ci-scan early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn place report stitch cts repair route eco final gds final-report signoff check check-floorplan check-floorplan-fails ci-place ci-scan early clean FORCE
 
 all: report check-floorplan
 
@@ -28,6 +28,7 @@ stitch: $(BUILD_DIR)/scan.odb
 cts: $(BUILD_DIR)/cts.odb
 repair: $(BUILD_DIR)/repaired.odb
 route: $(BUILD_DIR)/routed.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -67,7 +68,10 @@ $(BUILD_DIR)/repair.stamp: $(BUILD_DIR)/cts.odb FORCE
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/repaired.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/route.tcl $(SDC_FILES))
 
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/routed.odb FORCE
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/routed.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/eco.tcl $(SDC_FILES))
+
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/finish.tcl)
 
 $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/final.odb FORCE
@@ -117,6 +121,14 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/route.stamp
 		> $(BUILD_DIR)/reports/route.txt
 	cat $(foreach step,$(filter hold_%,$(ROUTE_STEPS)),$(BUILD_DIR)/reports/hold_route_$(step).txt) \
 		| sed '/^$$/d' > $(BUILD_DIR)/reports/hold_cells_route.txt
+
+# One session for each mode and corner on the extracted routed database, then a full detailed route.
+ECO_STEPS := func_SS func_FF shift_SS shift_FF route
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.stamp
+	for step in $(ECO_STEPS); do \
+		ECO_STEP=$$step $(OPENROAD) -log $(LOG_DIR)/eco_$$step.log flow/eco.tcl || exit 1; \
+	done
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 	$(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl

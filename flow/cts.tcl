@@ -333,8 +333,9 @@ set dsp_arrival [mean_arrival $dsp_pins]
 # The tree builder balanced the divider as a dsp leaf. It moves to the trunk, so that the cfg leaves come
 # out level with the dsp leaves, and further down the trunk if they then come out early.
 # A buffer of its own gives the divider's clock pin a sharp edge, since the mux drives the trunk with a
-# slow one. It sits beside the mux, so that the trunk does not grow by the wire to the divider, which
-# run 007 showed slowed every dsp leaf by about 25 ps.
+# slow one. It sits near the mux, so that the trunk does not grow by the wire to the divider, which
+# run 007 showed slowed every dsp leaf by about 25 ps, but a third of the way toward the divider: run 009
+# placed the divider 115 um from the mux, and the buffer's whole wire gave its clock pin 65 ps of slew.
 set divider [$block findInst $divider_instance]
 set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
@@ -345,7 +346,10 @@ $divider_net setSigType CLOCK
 $divider_clock connect $divider_net
 set tap_input [$divider_buffer findITerm A]
 $tap_input connect $trunk
-$divider_buffer setLocation {*}[[$block findInst [dict get $clock_muxes dsp]] getLocation]
+lassign [[$block findInst [dict get $clock_muxes dsp]] getLocation] mux_x mux_y
+lassign [$divider getLocation] divider_x divider_y
+$divider_buffer setLocation [expr {round($mux_x + ($divider_x - $mux_x) / 3.0)}] \
+    [expr {round($mux_y + ($divider_y - $mux_y) / 3.0)}]
 $divider_buffer setPlacementStatus PLACED
 estimate_parasitics -placement
 set cfg_pins [register_clock_pins cfg_clk]

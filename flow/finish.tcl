@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] backend.tcl]
 
 set_thread_count $threads
 read_kit_libs $repair_vts SS
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 # FILL

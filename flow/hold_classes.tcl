@@ -14,7 +14,8 @@ set units [$block getDbUnitsPerMicron]
 
 # HOLD CELL LISTS
 # The stage lists beside the combined one give the stage columns, and together they must hold
-# exactly the cells of the combined list.
+# exactly the cells of the combined list. A later repair may remove a hold cell of an earlier stage:
+# such a cell is counted as removed, and must then be missing from the database too.
 proc read_names {path} {
     set file [open $path]
     set names {}
@@ -39,11 +40,14 @@ foreach name $cells {
 }
 
 set stages {}
+set removed {}
 foreach path [lsort [glob -nocomplain [file join [file dirname $hold_list] hold_cells_*.txt]]] {
     set stage [string range [file rootname [file tail $path]] [string length hold_cells_] end]
     lappend stages $stage
     foreach name [read_names $path] {
-        if {![dict exists $stage_of $name]} {
+        if {![dict exists $stage_of $name] && [$block findInst $name] eq "NULL"} {
+            dict incr removed $stage
+        } elseif {![dict exists $stage_of $name]} {
             lappend problems "$name of the $stage list is missing from [file tail $hold_list]"
         } elseif {[dict get $stage_of $name] ne ""} {
             lappend problems "$name is in both the [dict get $stage_of $name] and the $stage list"
@@ -400,5 +404,10 @@ foreach {class label} [concat $class_names {total total}] {
     }
     puts $file $line
 }
+set line [format "%-16s %6s %9s %7s" "removed later" "" "" ""]
+foreach stage $stages {
+    append line [format " %7d" [expr {[dict exists $removed $stage] ? [dict get $removed $stage] : 0}]]
+}
+puts $file $line
 close $file
 puts [exec cat $report]

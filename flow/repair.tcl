@@ -70,14 +70,10 @@ if {$step eq "func_SS"} {
 }
 
 # HOLD
-if {$mode eq "shift"} {
-    # Clock gates with SE held at 1 pass no edge in the timer, so scan_en is left free: both the D and
-    # the SI paths of every scan flop are then timed on scan_clk.
-    unset_case_analysis [get_ports scan_en]
-}
 set hold_before [instance_names]
 set margin [expr {$mode eq "func" ? $hold_margin : $shift_hold_margin}]
-repair_timing -hold -hold_margin $margin -setup_margin 0 -max_buffer_percent 20
+repair_timing -hold -hold_margin $margin -setup_margin [expr {$corner eq "SS" ? $setup_margin / 2 : 0}] \
+    -max_buffer_percent 20
 global_connect
 detailed_placement
 check_placement

@@ -83,10 +83,6 @@ if {$step eq "design"} {
     repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    if {$mode eq "shift"} {
-        # Clock gates with SE held at 1 pass no edge in the timer, so scan_en is left free.
-        unset_case_analysis [get_ports scan_en]
-    }
     set margin [expr {$mode eq "func" ? $hold_margin : $shift_hold_margin}]
     repair_timing -hold -hold_margin $margin -setup_margin 0
 }

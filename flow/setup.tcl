@@ -23,7 +23,28 @@ proc kit_libs {vt corner} {
         $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-        $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+        [clock_gate_view $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]]
+}
+
+# The kit's clock gate passes no rising edge in the timer while SE or ENA is held at 1, since the condition
+# on its falling arc disables the default arc. Shift mode holds SE at 1, so the registers behind every gate
+# would go untimed. The flow reads a copy of the sequential view without that condition, made at run time.
+proc clock_gate_view {lib} {
+    global build_dir
+    set copy $build_dir/liberty/[file tail $lib]
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} {
+        error "no clock gate arc condition found in $lib"
+    }
+    file mkdir [file dirname $copy]
+    set stream [open $copy.[pid] w]
+    puts -nonewline $stream $text
+    close $stream
+    file rename -force $copy.[pid] $copy
+    return $copy
 }
 
 proc kit_lefs {vts} {
@@ -82,7 +103,7 @@ set clock_layers {M4 M7}
 
 # PLACEMENT
 set place_density 0.62
-set setup_margin 10.0                ;# ps, kept for the clock tree and routing
+set setup_margin 30.0                ;# ps, kept for routing: run 009 lost up to 13 ps after the tree repair
 
 # SESSIONS
 proc read_kit_lefs {} {

@@ -1,0 +1,296 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+
+# Sign-off times one corner at a time, so each mode and corner is repaired in a session of its own. With
+# both corners loaded, the divided and generated clocks mix their latencies and hold repair chases misses
+# that sign-off does not see. A last session routes the block again.
+set steps {func_SS func_FF shift_SS shift_FF route}
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
+if {$step ni $steps} {
+    error "ECO_STEP must be one of $steps"
+}
+set index [lsearch $steps $step]
+set input [expr {$index == 0 ? "routed.odb" : "eco_[lindex $steps [expr {$index - 1}]].odb"}]
+
+set ::clock_tree_built 1
+set_thread_count $threads
+
+proc summary {label} {
+    set line [format "%-22s setup %7.1f  hold %7.1f" $label [sta::worst_slack -max] [sta::worst_slack -min]]
+    puts $line
+    return $line
+}
+
+proc instance_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+proc instance_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [instance_state $inst]
+    }
+    return $states
+}
+
+proc added_since {states} {
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $states [$inst getName]]} {
+            lappend added [$inst getName]
+        }
+    }
+    return [lsort $added]
+}
+
+# On extracted high-fanout nets repair_design can leave slew misses at a few far loads. The loads over
+# the limit on each net get a buffer of their own. Nets marked dont_touch, such as the designed scan
+# enable tree, are only reported.
+proc mend_slews {} {
+    global eco_slew_buffer
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set groups {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] && [get_property $pin direction] eq "input" && ![sta::is_clock $pin]} {
+                set net [get_nets -of_objects $pin]
+                if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+                    puts "slew miss left on dont_touch net [get_full_name $net] at $name"
+                } else {
+                    dict lappend groups [get_full_name $net] $pin
+                }
+            }
+        }
+    }
+    set count 0
+    dict for {net pins} $groups {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+            set x [expr {$x + $px / double($units * [llength $pins])}]
+            set y [expr {$y + $py / double($units * [llength $pins])}]
+        }
+        insert_buffer -buffer_cell $eco_slew_buffer -net $net -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+        incr count
+    }
+    puts "mended slews of [llength [dict keys $groups]] nets"
+}
+
+proc write_list {path names} {
+    set file [open $path w]
+    if {[llength $names]} {
+        puts $file [join $names "\n"]
+    }
+    close $file
+}
+
+if {$step ne "route"} {
+    lassign [split $step _] mode corner
+    read_kit_libs $repair_vts $corner
+    read_db $build_dir/$input
+    set block [ord::get_db_block]
+    set_dont_use $dont_use
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+
+    # PARASITICS
+    # Routed nets take the extracted parasitics. Nets that an earlier session changed have no wires yet
+    # and keep the placement estimate, which the resizer also uses for the nets that it changes. The
+    # global router is kept out of these sessions: on a routed database its routes miss pins
+    # (RSZ-0074), and restoring them from the guides with global_route -start_incremental takes minutes.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco_$step.spef
+    estimate_parasitics -placement
+    read_spef $build_dir/eco_$step.spef
+    file delete $build_dir/eco_$step.spef
+    report_parasitic_annotation
+
+    # The constraints come after the parasitics, since the port budgets are measured on the clock trees
+    # when they are read.
+    read_sdc $root_dir/constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+
+    set log [list "$step [llength [$block getInsts]] instances"]
+    lappend log [summary "$step start"]
+    report_check_types -max_slew -max_capacitance -violators
+    set states [instance_states]
+
+    # DESIGN
+    # test_mode is freed while the resizer works, because it leaves nets under case analysis alone. Setup
+    # is not repaired here. Without a global route in the session, every resizer move that swaps a cell
+    # crashes in the global router's callback (signal 11 in addDirtyNet), and a global route on the routed
+    # block misses pins (RSZ-0074). Setup keeps a margin from the repairs before routing instead.
+    set added_design {}
+    if {$corner eq "SS"} {
+        if {$mode eq "func"} {
+            unset_case_analysis [get_ports test_mode]
+        }
+        repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+        mend_slews
+        if {$mode eq "func"} {
+            set_case_analysis 0 [get_ports test_mode]
+        }
+        set added_design [added_since $states]
+        lappend log [summary "$step design"]
+    }
+
+    # HOLD
+    set before_hold [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_hold [$inst getName] 1
+    }
+    set margin [expr {$mode eq "func" ? $hold_margin : $shift_hold_margin}]
+    repair_timing -hold -hold_margin $margin -setup_margin 0
+    set added_hold [added_since $before_hold]
+
+    # PLACEMENT
+    # Cells that the repairs left alone are locked, so only new and resized cells move.
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $states $name] || [lindex [dict get $states $name] 0] ne [[$inst getMaster] getName]} {
+            dict set changed $name 1
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # CHANGED NETS
+    # A net loses its wires when a cell on it was added, resized, moved or removed, or when one of its
+    # pins was moved to another net, so that the next session estimates it instead of extracting stale
+    # wires. The other nets of a cell that only changed nets keep theirs.
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [instance_state $inst]
+        set was [expr {[dict exists $states $name] ? [dict get $states $name] : {}}]
+        set moved [expr {[lrange $was 0 2] ne [lrange $now 0 2]}]
+        foreach old_net [lindex $was 3] new_net [lindex $now 3] {
+            if {$moved || $old_net ne $new_net} {
+                lappend names($name) $old_net $new_net
+            }
+        }
+    }
+    dict for {name state} $states {
+        if {[$block findInst $name] eq "NULL"} {
+            lappend names($name) {*}[lindex $state 3]
+        }
+    }
+    foreach name [array names names] {
+        foreach net_name $names($name) {
+            set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets $net_name $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    lappend log [summary "$step repaired"]
+    report_check_types -max_slew -max_capacitance -violators
+
+    lappend log "$step cells added [llength $added_design] design, [llength $added_hold] hold"
+    lappend log "$step nets to route [dict size $nets]"
+    write_list $report_dir/eco_$step.txt $log
+    write_list $report_dir/hold_eco_$step.txt $added_hold
+    puts [join $log "\n"]
+    write_db $build_dir/eco_$step.odb
+    exit
+}
+
+# ROUTE
+# Every signal wire is destroyed and the block is routed again in full. With the wires of unchanged nets
+# kept, the detailed router routes every net again on top of them, its violations grow into the
+# millions, and it crashes in its connectivity check.
+read_db $build_dir/$input
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+global_route -congestion_report_file $report_dir/congestion_eco.rpt -verbose
+
+set_thread_count $threads
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# CHECKS
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+set violations 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set file [open $report_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+
+# REPORTS
+set log {}
+set hold_cells {}
+foreach session [lrange $steps 0 end-1] {
+    set file [open $report_dir/eco_$session.txt]
+    lappend log [string trimright [read $file]]
+    close $file
+    set file [open $report_dir/hold_eco_$session.txt]
+    foreach name [split [read $file] "\n"] {
+        if {$name ne "" && [$block findInst $name] ne "NULL"} {
+            lappend hold_cells $name
+        }
+    }
+    close $file
+}
+lappend log "route violations $violations, unrouted nets [llength $unrouted]"
+write_list $report_dir/eco.txt $log
+write_list $report_dir/hold_cells_eco.txt [lsort -unique $hold_cells]
+
+# The hold cells of every stage that are still in the block, for the hold-fix share.
+set all_hold_cells {}
+foreach stage {repair route eco} {
+    set file [open $report_dir/hold_cells_$stage.txt]
+    foreach name [split [read $file] "\n"] {
+        if {$name ne "" && [$block findInst $name] ne "NULL"} {
+            lappend all_hold_cells $name
+        }
+    }
+    close $file
+}
+write_list $report_dir/hold_cells.txt [lsort -unique $all_hold_cells]
+puts [join $log "\n"]
+if {$violations > 0 || [llength $unrouted] > 0} {
+    error "ECO route left $violations violations and [llength $unrouted] unrouted nets"
+}
+
+write_db $build_dir/eco.odb
