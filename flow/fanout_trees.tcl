@@ -166,6 +166,39 @@ for {set index 0} {$index < $depth} {incr index} {
     set below $built
 }
 
+# LONG BRANCHES
+# A branch buffer of the upper levels can reach across half the core, and such a wire alone went over the
+# slew target on a globally placed database. A load farther than the repeater spacing from its driver
+# gets a repeater half way. The delay of this net does not matter, since it is static in both modes.
+set long_branches 0
+foreach net $tree_nets {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || $load eq $driver || ![string match scan_en_tree_* [$load getName]]} {
+            continue
+        }
+        lassign [$load getLocation] load_x load_y
+        if {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / double($units) <= $fanout_repeater_spacing} {
+            continue
+        }
+        set repeater [odb::dbInst_create $block $branch_master scan_en_tree_repeater_$long_branches]
+        set repeater_net [odb::dbNet_create $block scan_en_net_repeater_$long_branches]
+        $iterm disconnect
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $repeater_net
+        $iterm connect $repeater_net
+        $repeater setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+        $repeater setPlacementStatus PLACED
+        lappend repeater_nets $repeater_net
+        incr long_branches
+    }
+}
+if {$long_branches > 0} {
+    lappend tree_nets {*}$repeater_nets
+}
+
 # PORT BUFFER
 # It stays at the port, on the first row inside the core. The wire from there to the root buffer is
 # cut by repeaters, because 160 um of it alone gave 200 ps of slew.
@@ -237,6 +270,24 @@ for {set level 0} {$level <= $depth} {incr level} {
     }
     puts $report [format "%-8d %8d %8d %9.1f ps" $level $buffers $loads $worst]
 }
+set worst 0.0
+set loads 0
+foreach net $tree_nets {
+    if {![string match scan_en_net_repeater_* [$net getName]]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+            incr loads
+            set slew [get_property $pin slew_max]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $fanout_slew_target} {
+                incr over
+            }
+        }
+    }
+}
+puts $report [format "%-8s %8d %8d %9.1f ps" repeater $long_branches $loads $worst]
 puts $report [format "sinks %d, worst %.1f ps, %d tree loads over the %.0f ps target (SS, placement parasitics, before legalization)" \
     [llength $sinks] $worst_sink $over $fanout_slew_target]
 close $report
