@@ -103,6 +103,27 @@ hold over both modes and all corners).
      - 13,730
      - 109,338
 
+   * - 009
+     - commit 487f384 (layout from commit e7b4ae1)
+     - GDS and sign-off, stage commands by hand after the stitch
+     - -166.8
+     - -1,445
+     - -35.3 (shift)
+     - 0
+     - 0
+     - 15,168
+     - 123,892
+   * - 010
+     - commit dcebdef
+     - routed, stopped in the route sessions
+     - -38.6 (global route)
+     -
+     - +5.8 (global route)
+     - 0
+     - not routed
+     -
+     -
+
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``. ``signoff.csv`` holds the figures of the sign-off
+008 in ``second_pass.rst``, 009 to 011 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of the sign-off
 run of run 008, recorded with ``signoff run --record``.

@@ -1,0 +1,350 @@
+Closure runs
+============
+
+Runs 009 to 011 take the misses of run 008's sign-off to their causes. Run
+009 and run 010 were stopped short of a clean sign-off once they had shown
+what to fix, and run 011 is one ``make signoff`` from an empty build folder
+with the files of the commit that its row names.
+
+Run 009: first coarse split, designed scan_en tree, port leaves
+---------------------------------------------------------------
+
+Flow of commit e7b4ae1 with the RTL of 487f384. The coarse estimator took the
+capture register's word into a register of its own and formed the lag-one
+product in a stage of its own, and every CORDIC iteration got a stage. The
+stitch stage built the scan_en tree and grouped each chain by clock tree, the
+tree stage had the port-register step, and the global routes were repaired
+in one session for each mode and corner.
+
+Synthesis grew from 96,954 to 113,062 cells. Only about 3,700 of them are
+the coarse estimator's new registers and logic (the unit alone, synthesized
+the same way, grew from 65,338 to 68,988 cells). The rest came from ABC,
+which maps for the clock: once the coarse path no longer set the longest
+delay, more paths elsewhere were mapped for speed.
+
+The tree met the port-register target without moving a register (farthest
+14.4 ps from the port-register mean at the tree stage). The sign-off run
+(stage commands run by hand, since the flow had changed after this run's
+stitch) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 008
+     - run 009
+   * - setup, func, SS
+     - -82.3 ps, capture to coarse first stage
+     - -166.8 ps, 32 endpoints, AXI4-Lite inputs to the register file
+   * - coarse lag-one product stage
+     - (part of the above)
+     - -50.5 ps
+   * - hold, shift, SS / FF
+     - -16.6 / -19.5 ps
+     - -35.3 / -24.3 ps, ``scan_in[12]`` to the first flop of chain 12
+   * - port-register skew, dsp_clk
+     - 51.0 ps (limit 47.1)
+     - passed
+   * - slew on scan_en
+     - 9 SE pins over 320 ps
+     - none over
+   * - clock slew at the divider, TT
+     - passed
+     - 65.1 ps (limit 60)
+
+Each new miss had its own cause:
+
+- The lag-one product alone still took 913 ps from clock to D. Its two
+  products and their sum spread over the estimator's area, and eight of its
+  30 cells were wire buffers::
+
+      u_coarse.word[38]/CLK                                     0.2877
+      u_coarse.word[38]/QN                                      0.3639
+      ...
+      u_coarse.fourth_power[0].lag_imag_q[15]/D                 1.2007
+      slack (VIOLATED)                                         -0.0505
+
+- The post-tree repair ran with both corners loaded. The divided clock then
+  took the slow corner's latency at the fast one, so hold repair buffered the
+  AXI4-Lite inputs against misses that do not exist, and setup at SS lost
+  177 ps on them. Timed alone at SS, the repaired database had +10.1 ps of
+  setup and +22.5 ps of hold.
+- Sign-off took a register behind the derotator's clock gate as the
+  reference of the scan input budgets. The flow took another: with scan_en
+  held at 1, the kit's clock gate passes no rising edge in the timer, so the
+  flow's mean arrival left the gated registers out and chose a later
+  reference register. The flow's global-route session read +10.3 ps of hold
+  at SS where sign-off read -35.3 ps, so the misses stayed.
+- The divider sat 115 um from the dsp mux, and its clock buffer beside the
+  mux drove the whole wire.
+- The first tree builder named each net after its buffer. The extractor's
+  inner nodes of such a net (``scan_en_tree_6_418:91``) then read as pins of
+  the buffer, so 633 nets had no parasitics, and Yosys refused the netlist
+  (a cell and a signal of one name). Gate-level simulation, equivalence,
+  power and drop could not run.
+
+Fixes, all in the next runs: the four symbol products take a stage of their
+own, and the lag-one product joins the part sums, so the latency stays 26
+cycles; repair runs one session for each mode and corner; every session
+reads its constraints after its parasitics; the flow reads a run-time copy
+of the sequential view without the clock gate's arc condition, and shift
+sessions keep scan_en held, as sign-off does; the divider's clock buffer
+sits a third of the way toward the divider; the tree's nets are named
+``scan_en_net_*``.
+
+Run 010: one repair session per mode and corner
+-----------------------------------------------
+
+RTL and flow of commit dcebdef. The second coarse split brought synthesis to
+108,658 cells (13,811 um2 with scan flops, 56.84% at the floorplan against
+the fixed outline). Repair in one session for each mode and corner::
+
+    func_SS start          SS setup   -33.5  hold   -31.9
+    func_SS setup          SS setup    10.1  hold   -31.9
+    func_SS hold           SS setup    10.1  hold     5.1
+    func_SS hold repair added 393 cells
+    func_FF hold           FF setup   251.8  hold     5.0
+    func_FF hold repair added 700 cells
+    shift_FF hold          FF setup   901.7  hold     9.9
+    shift_FF hold repair added 2562 cells
+
+Functional hold took 1,093 cells against 2,597 in the two-corner session of
+run 009. The global routes read -38.6 ps of setup at SS, against -72.9 ps in
+run 009. The run's route sessions were stopped when a script they read was
+edited under them, and the run was finished by hand with the ECO stage to
+test that stage; its figures are in the table of runs, and run 011 replaces
+it.
+
+ECO stage
+---------
+
+The ECO stage reads the routed database and works in one OpenROAD session for
+each mode and corner, as sign-off times them: func at SS (slew and
+capacitance with a 10% margin, then hold), func at FF, shift at SS and shift
+at FF (hold). Each session extracts the routed database (OpenROAD's RCX with
+the kit's rules), estimates the nets that earlier sessions changed, reads the
+constraints after the parasitics, and locks every unchanged cell around
+detailed placement. The wires of every net whose pins changed or moved are
+destroyed. A last session routes the block again.
+
+On run 008's database, with its fill removed, the sessions did this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup / hold before (ps)
+     - after (ps)
+     - cells added
+   * - func SS
+     - -82.3 / +22.1
+     - -82.3 / +22.1
+     - 3 (slew)
+   * - func FF
+     - +185.5 / +2.5
+     - +185.5 / +5.3
+     - 5
+   * - shift SS
+     - +872.6 / -8.6
+     - +872.6 / +11.2
+     - 1
+   * - shift FF
+     - +903.8 / -3.0
+     - +903.8 / +10.0
+     - 117
+
+The 9 SE pins over the slew limit were mended. The route of the changed
+nets only, with the wires of every other net kept, is what crashed in run
+007. Reproduced on run 008's database after a shift hold repair of 46
+buffers, the detailed router routed every net again on top of the kept
+wires, and then stopped::
+
+    Completing 30% with 931008 violations.
+    Completing 100% with 2342985 violations.
+    Error: _000001_ 2 pin not visited #guides = 21        (15,004 such lines)
+    Error: checkConnectivity break, net port_m_axis_tdata_7
+    Command terminated by signal 11
+
+DRT-1231 (a pin without access) did not appear. Restoring the global routes
+from the stored guides with ``global_route -start_incremental`` in a new
+session ran for more than 20 minutes on 978 changed nets without finishing,
+and a fresh global route of the routed block misses pins that the resizer
+then cannot follow (RSZ-0074). The stage therefore destroys every signal
+wire and routes the block again in full at the pinned thread count, which
+took about 35 minutes at 5 threads on run 008's database and ended with no
+violation.
+
+Setup is not repaired in the stage. Without a global route in the session,
+every resizer move that swaps a cell ends in signal 11 inside the global
+router's callback (``grt::GlobalRouter::addDirtyNet``, from
+``dbInst::swapMaster`` and from the pin swap), and with a fresh global route
+the resizer stops on RSZ-0074. Setup keeps a margin of 30 ps from the repair
+before routing instead.
+
+Run 011: one ``make signoff`` from an empty build folder
+---------------------------------------------------------
+
+Commit e578399, ``make signoff`` with 8 threads from an empty build folder:
+95 minutes to the end of the project checks, of which about 40 in the two
+detailed routes and 15 in the sign-off run. The tree stage moved no port register: they lay within 9.4 ps of their
+mean. The repairs, one session each::
+
+    func_SS setup          SS setup    30.2  hold   -31.9
+    func_SS hold           SS setup    30.2  hold     5.1   393 cells
+    func_FF hold           FF setup   251.8  hold     5.0   700 cells
+    shift_FF hold          FF setup   901.7  hold     9.9   2627 cells
+    shift_SS hold          SS setup   867.9  hold    26.1   0 cells
+    global route, design   SS setup   -35.8  hold    22.5
+    ECO func_SS            SS setup    +2.3  hold    10.5   (extracted)
+    ECO shift_FF           FF hold      5.1 -> 10.0         74 cells
+    ECO route              0 violations, 0 unrouted nets
+
+Sign-off gave ``SIGNOFF FAIL masbate_cfo (not signed off): 25 passed;
+failed: slack, clocks, electrical, record``. Clocks and electrical failed only
+because their pending rows (port-register skew, slew) found nothing left to
+fail, and record because the figures differ from run 008's. Hold in shift
+passed too, so three of run 008's four classes closed. One real miss was
+left:
+
+- Setup in func at SS: -27.7 ps on 6 endpoints, -140 ps in all, from
+  ``s_axis_tuser[2]`` into the capture register's slot compare. The repair
+  at FF, which cannot see setup at SS, had put 8 hold buffers on that port
+  path, and sign-off reads 30 to 45 ps of hold left on it at FF. On the
+  routed database the flow's extraction read +2.3 ps; the ECO's full
+  re-route moved the path by 30 ps.
+
+The coarse estimator's stages and the AXI4-Lite inputs, the misses of runs
+008 and 009, passed. Figures of this run (sign-off unless a source is named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 011
+   * - setup, func, SS / TT / FF
+     - -27.7 / +116.3 / +193.7 ps
+   * - setup, shift, SS
+     - +868.5 ps
+   * - hold, func, SS / FF
+     - +23.2 / +4.5 ps
+   * - hold, shift, SS / FF
+     - +0.3 / +4.4 ps
+   * - port-register skew
+     - passed (at most 47.1 ps from the mean)
+   * - hold-fix share (measure_targets)
+     - 1.95% (3,867 cells)
+   * - SLVT share (measure_targets)
+     - 1.24%
+   * - skew / insertion, dsp, cfg, mac (measure_targets)
+     - 49.2 / 322.6, 6.6 / 347.6, 8.6 / 107.8 ps
+   * - SRAM clock lead (measure_targets)
+     - 53 to 64 ps at SS
+   * - placed cells, cell area, utilization after routing
+     - 115,074, 14,480 um2, 58.3%
+   * - power at TT, static drop
+     - 95.8 mW (52.3 mW in the SRAMs), 0.41% (2.9 mV)
+   * - scan_en tree, worst routed slew (check_fanout_nets)
+     - 93.5 ps at SS on a branch, SE pins below 41 ps
+   * - project checks
+     - 12 of 12 passed
+
+Hold cells by class (flow/hold_classes.tcl on the final database, with the
+repair split by session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - func FF
+     - func SS
+     - shift FF
+     - route
+     - ECO
+   * - scan-chain hops
+     - 664
+     - 0
+     - 0
+     - 552
+     - 51
+     - 61
+   * - SRAM inputs
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cfg to dsp
+     - 530
+     - 0
+     - 0
+     - 519
+     - 11
+     - 0
+   * - dsp to cfg
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2
+   * - mac crossings
+     - 1,207
+     - 62
+     - 0
+     - 1,144
+     - 0
+     - 1
+   * - ports
+     - 853
+     - 284
+     - 261
+     - 305
+     - 1
+     - 2
+   * - other
+     - 611
+     - 354
+     - 132
+     - 107
+     - 6
+     - 12
+   * - total
+     - 3,867
+     - 700
+     - 393
+     - 2,627
+     - 69
+     - 78
+
+Chain hops took 664 cells against 1,738 in run 008. The chains now keep each
+clock tree's flops together, which removed most hops between trees; the hops
+that stay cross the boundary between two trees once a chain. Most of the
+shift-mode cells are on functional paths: the kit's scan flop keeps its D
+checks with SE held at 1, and in shift all three trees carry scan_clk, so
+the mac crossings (1,144) and the cfg-to-dsp register paths (519) are timed
+as paths of one clock whose trees are 100 to 250 ps apart. A false hold path
+to the D pins in shift, with the same proof as the SI exception in func,
+would free them; it is not made, and the share stays well inside 10%.
+
+The cfg leaves land 47 ps after the mean dsp leaf at SS (sign-off's mean
+arrivals, 316.6 against 269.4 ps). In func the register-port paths took 2
+hold cells from dsp to cfg and none from cfg to dsp, and cfg to dsp keeps
+its setup slack at SS. Bringing the cfg leaves level would need the divider's
+path (buffer, clock-to-output, inverter, buffer, mux) about 47 ps shorter,
+or the dsp tree 47 ps later, which its 350 ps insertion limit does not
+allow. The 530 cfg-to-dsp cells are spent in shift, where the cfg mux takes
+scan_clk past the divider and the cfg tree then runs ahead of the dsp tree, so levelling the trees
+in func would not save them. The place is kept.
+
+Port registers' clock arrival at the tree stage (flow/cts.tcl, placement
+parasitics, 297 registers on port paths of dsp_clk)::
+
+    dsp_port  340 ps   150
+    dsp_port  350 ps   147
+
+Fix for the one miss: the ECO's func_SS session removes the hold buffers on
+paths with less than half the setup margin, and the FF session, on extracted
+parasitics, puts back only what hold needs. On run 011's routed database it
+removed 26 and the FF session then added the same 3 cells as before.

@@ -10,18 +10,21 @@ signed off at 1.0625 GHz in a functional and a scan-shift mode.
 
 ![routed design](runs/routed.png)
 
-The picture is the routed design of run 008 (eight SRAMs along the south edge
+The picture is the routed design of run 011 (eight SRAMs along the south edge
 in back-to-back pairs, the monitor keep-out north of centre, signal routing
 on M2 to M7).
 
-**Status: not signed off.** One `make signoff` run has taken the design from
-the RTL to GDS and run the whole sign-off in both modes at SS, TT and FF, and
-the project's own checks. A sign-off run of that final database with the
-committed configuration and pending list gives `SIGNOFF OPEN masbate_cfo (not
-signed off): 26 passed; open: slack, clocks, electrical`. Every miss stands
-in `signoff/pending` with its figure and cause. The RTL is frozen at
-commit fdef650. The figures below come from run 008 (layout and sign-off with
-the files of commit fb4f9cf; `runs/second_pass.rst`) unless a row says
+**Status: not signed off.** Run 011 is one `make signoff` from an empty build
+folder with the files of commit e578399: RTL to GDS, the whole sign-off in
+both modes at SS, TT and FF, and the project's checks. Its sign-off gives
+`SIGNOFF FAIL masbate_cfo (not signed off): 25 passed; failed: slack, clocks,
+electrical, record`. The one real miss is setup in `func` at SS, -27.7 ps on
+6 endpoints of a West port path. Clocks and electrical failed only because
+their pending rows found nothing left to fail, and record because the
+recorded figures are run 008's. Every open item stands in `signoff/pending`.
+The RTL froze at commit fdef650, and the coarse estimator was split once
+since, for a sign-off report (the specification's RTL freeze section). The
+figures below come from run 011 (`runs/closure.rst`) unless a row says
 otherwise.
 
 ## Targets
@@ -31,49 +34,51 @@ otherwise.
 | throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | sign-off bench, workload run |
 | first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | sign-off bench, all runs |
 | NCO phase to next update, phase accumulator | at most 10 cycles, one cycle | 8 cycles, one cycle | `tests/run_loop_engine.sh` |
-| setup, `func`, SS | met | -82.3 ps, 102 endpoints (coarse estimator's first stage) | sign-off, run 008 |
-| setup, `func`, TT and FF | met | +108.6 ps, +185.5 ps | sign-off, run 008 |
-| setup, `shift` | met | +872.3 ps (SS) | sign-off, run 008 |
-| hold, `func` | met at SS and FF | +22.1 ps (SS), +2.5 ps (FF) | sign-off, run 008 |
-| hold, `shift` | met at SS and FF | -16.6 ps (SS), -19.5 ps (FF), one scan input | sign-off, run 008 |
+| setup, `func`, SS | met | -27.7 ps, 6 endpoints (`s_axis_tuser[2]` to the slot compare) | sign-off, run 011 |
+| setup, `func`, TT and FF | met | +116.3 ps, +193.7 ps | sign-off, run 011 |
+| setup, `shift` | met | +868.5 ps (SS) | sign-off, run 011 |
+| hold, `func` | met at SS and FF | +23.2 ps (SS), +4.5 ps (FF) | sign-off, run 011 |
+| hold, `shift` | met at SS and FF | +0.3 ps (SS), +4.4 ps (FF) | sign-off, run 011 |
 | setup and hold uncertainty | 28 ps and 10 ps | in both SDCs | sign-off `sdc` check |
-| hold-fix cells | at most 10% of cell area | 3.47% (6,534 cells) | `flow/measure_targets.tcl`, run 008 |
-| skew per domain | 80 ps | dsp 75.7, cfg 12.8, mac 11.3 ps | `flow/measure_targets.tcl`, run 008 |
-| insertion delay | 350 ps, 420 ps for cfg_clk | dsp 347.3, cfg 364.3, mac 108.6 ps | `flow/measure_targets.tcl`, run 008 |
-| port registers' skew (sign-off's limit) | 47.1 ps from the mean | 51.0 ps, 34 of 314 over | sign-off `clocks`, run 008 |
-| SLVT share of cells | at most 25% | 6.79% | `flow/measure_targets.tcl`, run 008 |
-| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.35% fed at every M9 strap; 1.8% with 50 um bumps (placement estimate, run 004) | sign-off `ir`, run 008 |
-| slew | Liberty's 320 ps | 9 SE pins over at SS (worst 325.8 ps) | sign-off `electrical`, run 008 |
-| utilization at the floorplan | 54% | 53.98% (core 240.030 x 184.680 um, die 244.350 x 189.000 um) | floorplan check, run 008 |
-| keep-out, pin sides, macro orientation, signal layers | as specified | all met | floorplan check and sign-off `routing`, run 008 |
-| scan chains | 16, balanced within one flop | 16 chains of 451 or 452 flops, 2 lockup latches, flushed in simulation | `tests/run_scan_shift.sh`, run 008 |
-| control outputs known after reset | all | 13 of 13, RTL and final netlist | `tests/run_reset_xcheck.sh`, run 008 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off, run 008 |
-| equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | sign-off, run 008 |
-| placed standard cells | about 50,000 | 109,338 at `N_ENGINES = 2` | sign-off, run 008 |
+| hold-fix cells | at most 10% of cell area | 1.95% (3,867 cells) | `flow/measure_targets.tcl`, run 011 |
+| skew per domain | 80 ps | dsp 49.2, cfg 6.6, mac 8.6 ps | `flow/measure_targets.tcl`, run 011 |
+| insertion delay | 350 ps, 420 ps for cfg_clk | dsp 322.6, cfg 347.6, mac 107.8 ps | `flow/measure_targets.tcl`, run 011 |
+| port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | sign-off `clocks`, run 011 |
+| SLVT share of cells | at most 25% | 1.24% | `flow/measure_targets.tcl`, run 011 |
+| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap; 1.8% with 50 um bumps (placement estimate, run 004) | sign-off `ir`, run 011 |
+| slew | Liberty's 320 ps | met; scan_en tree at most 93.5 ps routed | sign-off `electrical`, `flow/check_fanout_nets.tcl`, run 011 |
+| outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | sign-off `goals`, run 011 |
+| utilization at the floorplan | measured against the 54% start | 56.84% | floorplan report, run 011 |
+| keep-out, pin sides, macro orientation, signal layers | as specified | all met | floorplan check and sign-off `routing`, run 011 |
+| scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | `tests/run_scan_shift.sh`, run 011 |
+| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | `tests/run_reset_xcheck.sh`, run 011 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off, run 011 |
+| equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | sign-off, run 011 |
+| size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 115,074 placed | sign-off `size`, run 011 |
 | line and branch coverage | 90% | 99.9% and 99.8% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 
 ## Open items
 
-- Setup at SS: the capture register is clocked 106 ps after the coarse
-  estimator's tree, and the 876 ps path into the estimator's first stage
-  cannot absorb that. A later coarse tree (useful skew) or a split of the
-  lag-one product stage is the first fix.
-- Hold in `shift` on one scan input path, since the last repair on the
-  global routes runs in `func` only; the port-register skew of the West
-  capture register; 9 slew misses on the scan_en tree's last stage.
-- Size: the coarse estimator synthesizes to about 43,500 cells against its
-  plan of 11,000, so even the smallest legal engine count places about twice
-  the planned 50,000 cells. `N_ENGINES` is 2, the nearest count.
+- Setup at SS on the West port's burst number: the repair at FF, which
+  cannot see setup at SS, put 8 hold buffers on `s_axis_tuser[2]` into the
+  capture register's slot compare, and sign-off reads 30 ps of hold left at
+  FF. The ECO stage now removes hold buffers on setup-critical paths before
+  its FF session; that run is the next record.
+- The ECO stage routes the whole block again after its repairs, since an
+  incremental detailed route crashed, and setup is not repaired there because
+  every resizer move that swaps a cell crashes without a global route
+  (`runs/closure.rst`). Setup keeps a 30 ps margin from before routing.
+- In `shift` the kit's scan flop keeps its D checks with SE held at 1, so
+  the crossings between trees on scan_clk take about 1,700 hold cells. A
+  false hold path to the D pins in `shift`, with a proof like the one for SI
+  in `func`, would free them; it is not made.
+- The cfg leaves land 47 ps after the mean dsp leaf; the reason to keep them
+  there is in `runs/closure.rst`.
 - The sign-off drop is fed at every M9 strap and shows only the grid below
   M9; feed points at the real bumps are not configured.
-- The cfg leaves land about 50 ps after the dsp leaves, not level with them.
-- An ECO stage on the routed database crashed the detailed router and is not
-  in the flow (`runs/second_pass.rst`).
-- Mutant survivor: the joint-reset synchronizer's second stage clocked on
-  the falling edge shifts the phase of cfg_clk after a joint reset, which the
-  specification leaves free, so no port-level test can catch it.
+- Size: the requirements' estimate was 50,000 placed cells; two engines, the
+  smallest legal count, place about 115,000 (specification, Cell budget).
 
 ## Layout of the repository
 
@@ -85,7 +90,7 @@ otherwise.
 | `tb/` | self-checking top-level testbench |
 | `tests/` | cases, the loop-engine unit bench, the scan shift simulation, the four-state reset simulation, the check scripts |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | Tcl flow: synthesis, scan replacement, floorplan, power grid, placement, chain stitching, clock trees, timing repair, routing, fill and views, GDS, reports, the floorplan check and the target measurement |
+| `flow/` | Tcl flow: synthesis, scan replacement, floorplan, power grid, placement, chain stitching and the scan_en tree, clock trees, timing repair, routing, the ECO stage, fill and views, GDS, reports, the floorplan check, the target measurement, the routed fanout check and the hold-cell classes |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `runs/` | run table, run records, the layout picture and report excerpts |
 
@@ -102,7 +107,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's self-test, checks that the committed cases are the
 generator's, measures the NCO loop, runs the four-state reset simulation and
-shows it failing on a planted fault, runs `signoff run --only
+shows it failing on a planted fault, proves that SI cannot reach a scan flop
+with SE at 0 (and shows the proof failing with SE at 1), runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement
 with its constraint, macro, supply and floorplan checks, shows the floorplan
 check failing on a spoiled database, stitches the chains on the globally
@@ -114,11 +120,13 @@ placed database and flushes them in simulation, and runs `signoff run
 rebuilds every stage from the committed files to GDS and then runs `signoff
 run signoff/masbate_cfo.toml` and the project checks (`tests/project_checks.sh`:
 scan shift simulation and four-state reset simulation on the final netlist,
-the target measurement, and each check's failure on a bad input). It takes
-about 90 minutes on 14 threads and runs outside CI.
+the target measurement, the routed slew of the scan_en tree and of every net
+above 64 loads, the hold cells by class, and each check's failure on a bad
+input). It takes about 95 minutes on 8 threads (run 011) and runs outside CI.
 
 The stages are make targets that rerun when the content of their inputs
 changes: `synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `repair`,
-`route`, `final`, `gds`, `final-report`. `THREADS` (default 8) pins the thread
+`route`, `eco`, `final`, `gds`, `final-report`. The repair, route and ECO
+stages run one OpenROAD session for each mode and corner. `THREADS` (default 8) pins the thread
 count. Results go to `build/masbate_cfo/`, which is best made a link to a
 folder outside the checkout.
