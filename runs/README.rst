@@ -123,6 +123,16 @@ hold over both modes and all corners).
      - not routed
      -
      -
+   * - 011
+     - commit e578399, ``make signoff`` from an empty build folder
+     - GDS and sign-off
+     - -27.7
+     - -140
+     - +0.3 (shift, SS)
+     - 0
+     - 0
+     - 14,480
+     - 115,074
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
 008 in ``second_pass.rst``, 009 to 011 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of the sign-off

@@ -248,6 +248,43 @@ The coarse estimator's stages and the AXI4-Lite inputs, the misses of runs
    * - project checks
      - 12 of 12 passed
 
+The 50 worst setup endpoints at SS of each path group were read in a
+timing session of the final database with the flow's extraction (func, SS
+alone). Stage use is clock-to-output plus logic over the launching clock's
+period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints within 300 ps of failing
+     - worst slack (ps)
+     - largest stage use
+   * - dsp register to register
+     - 2,572
+     - +10.5 (derotator multiply)
+     - 83.6% (derotator), 82.2% (engine NCO table to multiply)
+   * - SRAM read and write
+     - 0
+     - more than +300
+     -
+   * - cfg to dsp and back
+     - 34
+     - +83.8 (register file to the capture register's head length)
+     - 72% of the dsp period
+   * - ports
+     - 149
+     - -27.7 (``s_axis_tuser[2]``)
+     - 460 ps of the 516 ps that the 425 ps West budget leaves (89%)
+   * - mac crossings
+     - 4
+     - +198.6
+     - 25%
+
+No register-to-register stage uses more than 85% of its period. The one over
+it is the West port's burst number into the slot compare, and only with the
+8 hold buffers that the miss below comes from.
+
 Hold cells by class (flow/hold_classes.tcl on the final database, with the
 repair split by session):
 
