@@ -128,6 +128,33 @@ if {$step ne "route"} {
     report_check_types -max_slew -max_capacitance -violators
     set states [instance_states]
 
+    # HOLD BUFFERS ON SETUP-CRITICAL PATHS
+    # A hold session at FF cannot see setup at SS. Repair before routing buffered the West port's burst
+    # number into the capture register until the path missed setup at SS by 27.7 ps at sign-off, with 30 ps
+    # of hold left at FF (run 011). The hold buffers on paths with less than the setup margin go, since the
+    # full route below moved such a path by up to 30 ps (run 012 removed them below half the margin and
+    # missed by 20.5 ps on a path that lay above that). The FF session, on extracted parasitics, puts back
+    # only what hold needs. The design repair below then mends the slew of any net that a removed buffer
+    # drove (run 012 left 20 pins at 378 ps with the removal after it).
+    if {$step eq "func_SS"} {
+        set hold_buffers {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $setup_margin] {
+            foreach point [get_property $path points] {
+                set inst [get_cells -quiet -of_objects [get_property $point pin]]
+                if {[llength $inst] && [string match hold* [get_full_name $inst]]} {
+                    dict set hold_buffers [get_full_name $inst] 1
+                }
+            }
+        }
+        set unbuffered [dict keys $hold_buffers]
+        if {[llength $unbuffered] > 0} {
+            remove_buffers {*}$unbuffered
+        }
+        lappend log "$step hold buffers removed from setup misses: [llength $unbuffered]"
+        lappend log [summary "$step unbuffered"]
+    }
+
     # DESIGN
     # test_mode is freed while the resizer works, because it leaves nets under case analysis alone. Setup
     # is not repaired here. Without a global route in the session, every resizer move that swaps a cell
@@ -145,30 +172,6 @@ if {$step ne "route"} {
         }
         set added_design [added_since $states]
         lappend log [summary "$step design"]
-    }
-
-    # HOLD BUFFERS ON SETUP-CRITICAL PATHS
-    # A hold session at FF cannot see setup at SS. Repair before routing buffered the West port's burst
-    # number into the capture register until the path missed setup at SS by 27.7 ps at sign-off, with 30 ps
-    # of hold left at FF (run 011). The hold buffers on paths with less than half the setup margin go, and
-    # the FF session, on extracted parasitics, puts back only what hold needs.
-    if {$step eq "func_SS"} {
-        set hold_buffers {}
-        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                -slack_max [expr {$setup_margin / 2}]] {
-            foreach point [get_property $path points] {
-                set inst [get_cells -quiet -of_objects [get_property $point pin]]
-                if {[llength $inst] && [string match hold* [get_full_name $inst]]} {
-                    dict set hold_buffers [get_full_name $inst] 1
-                }
-            }
-        }
-        set unbuffered [dict keys $hold_buffers]
-        if {[llength $unbuffered] > 0} {
-            remove_buffers {*}$unbuffered
-        }
-        lappend log "$step hold buffers removed from setup misses: [llength $unbuffered]"
-        lappend log [summary "$step unbuffered"]
     }
 
     # HOLD
