@@ -133,7 +133,17 @@ hold over both modes and all corners).
      - 0
      - 14,480
      - 115,074
+   * - 012
+     - commit 9c0d709
+     - sign-off, stopped after timing and electrical
+     - -21.6
+     - -24
+     - met (value not read)
+     - 0
+     - 0
+     - 14,480
+     - 115,070
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 011 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of the sign-off
+008 in ``second_pass.rst``, 009 to 013 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of the sign-off
 run of run 008, recorded with ``signoff run --record``.

@@ -1,10 +1,11 @@
 Closure runs
 ============
 
-Runs 009 to 011 take the misses of run 008's sign-off to their causes. Run
-009 and run 010 were stopped short of a clean sign-off once they had shown
-what to fix, and run 011 is one ``make signoff`` from an empty build folder
-with the files of the commit that its row names.
+Runs 009 to 013 take the misses of run 008's sign-off to their causes. Runs
+009 and 010 were stopped short of a clean sign-off once they had shown what
+to fix. Run 011 is one ``make signoff`` from an empty build folder with the
+files of the commit that its row names, and runs 012 and 013 continue in its
+build folder from the first stage whose inputs changed.
 
 Run 009: first coarse split, designed scan_en tree, port leaves
 ---------------------------------------------------------------
@@ -385,3 +386,33 @@ Fix for the one miss: the ECO's func_SS session removes the hold buffers on
 paths with less than half the setup margin, and the FF session, on extracted
 parasitics, puts back only what hold needs. On run 011's routed database it
 removed 26 and the FF session then added the same 3 cells as before.
+
+Run 012: hold buffers out of the West port path
+-----------------------------------------------
+
+Commit 9c0d709 from the stitch stage (the scan_en tree's repeaters had
+changed), ``make signoff`` in run 011's build folder. The ECO's func_SS
+session removed the 26 hold buffers on paths with less than 15 ps of setup
+at SS, and the FF session then added the same 3 cells as in run 011, so none
+of the 26 was needed for hold at FF::
+
+    func_SS start          setup     5.5  hold    10.9
+    func_SS hold buffers removed from setup misses: 26
+    func_FF start          setup   216.7  hold     0.9
+    func_FF cells added 0 design, 3 hold
+    shift_FF cells added 0 design, 89 hold
+    route violations 0, unrouted nets 0
+
+Sign-off (stopped after the timing and electrical checks, once both had
+reported) read:
+
+- setup in func at SS: -21.6 ps on 2 endpoints, -24.3 ps in all, from
+  ``s_axis_tuser[2]`` to ``u_capture.slot_equal[3]``, a path of the same
+  compare that still held 9 hold buffers. It had more than 15 ps of setup on
+  the routed database, and the full route moved it below zero.
+- slew: 20 pins over the 320 ps limit at SS (worst 378.2 ps at
+  ``_129191_/B``), 21 at FF. The removal ran after the session's design
+  repair, so the nets that a removed buffer had split were left whole.
+
+The next run removes the hold buffers on every path inside the whole 30 ps
+setup margin, and before the design repair.
