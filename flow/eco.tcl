@@ -138,7 +138,7 @@ if {$step ne "route"} {
     # drove (run 012 left 20 pins at 378 ps with the removal after it).
     if {$step eq "func_SS"} {
         set hold_buffers {}
-        foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
                 -slack_max $setup_margin] {
             foreach point [get_property $path points] {
                 set inst [get_cells -quiet -of_objects [get_property $point pin]]
