@@ -143,6 +143,16 @@ hold over both modes and all corners).
      - 0
      - 14,480
      - 115,070
+   * - 013
+     - commit 07f45dc
+     - GDS and sign-off
+     - -17.3
+     - -17
+     - met
+     - 0
+     - 0
+     - 14,480
+     - 115,066
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
 008 in ``second_pass.rst``, 009 to 013 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of the sign-off

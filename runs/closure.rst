@@ -416,3 +416,39 @@ reported) read:
 
 The next run removes the hold buffers on every path inside the whole 30 ps
 setup margin, and before the design repair.
+
+Run 013: removal inside the whole margin
+----------------------------------------
+
+Commit 07f45dc from the ECO stage, in the same build folder. The func_SS
+session removed 35 hold buffers before its design repair, which then found
+nothing to mend, and the FF session again put back 3 cells::
+
+    func_SS start          setup     5.5  hold    10.9
+    func_SS hold buffers removed from setup misses: 35
+    func_FF cells added 0 design, 3 hold
+    shift_FF cells added 0 design, 94 hold
+    route violations 0, unrouted nets 0
+
+Sign-off read setup in func at SS at -17.3 ps on one endpoint,
+``s_axis_tuser[2]`` to ``u_capture.slot_equal[3]``, and the same 20 pins over
+the slew limit as run 012 (worst 376.7 ps at SS, 394.6 ps at FF). Every
+other timing item passed. Both misses have causes in the ECO stage:
+
+- The path to ``slot_equal[3]`` kept its 9 hold buffers. The removal asked
+  the timer for the first 1,000 paths of each group within the margin, and
+  the derotator's and the engines' paths within 30 ps filled the dsp_clk
+  group before it. The search now reads up to 100,000 paths; that change has
+  not been run.
+- The 22 loads of ``net11731`` (driven by ``place11732``, a BUFx6f, over a
+  26 x 88 um box) met the limit in run 011 and went over after the ECO's full
+  route in both later runs. No session after that route repairs slew, so a
+  net that the route lengthens stays as it is. The repair before the ECO
+  keeps a 10% slew margin, which this net's route took away.
+
+What limits both is the same: the ECO repairs an extracted database and then
+routes the whole block again, because the router cannot route the changed
+nets alone, so its last figures are read on wires that no longer exist. The
+next steps are the fixed search, and a second round of the repair sessions
+on the re-routed block with a route of their changes only, or a slew margin
+of 30% before the ECO.

@@ -10,22 +10,23 @@ signed off at 1.0625 GHz in a functional and a scan-shift mode.
 
 ![routed design](runs/routed.png)
 
-The picture is the routed design of run 011 (eight SRAMs along the south edge
+The picture is the routed design of run 013 (eight SRAMs along the south edge
 in back-to-back pairs, the monitor keep-out north of centre, signal routing
 on M2 to M7).
 
-**Status: not signed off.** Run 011 is one `make signoff` from an empty build
-folder with the files of commit e578399: RTL to GDS, the whole sign-off in
-both modes at SS, TT and FF, and the project's checks. Its sign-off gives
-`SIGNOFF FAIL masbate_cfo (not signed off): 25 passed; failed: slack, clocks,
-electrical, record`. The one real miss is setup in `func` at SS, -27.7 ps on
-6 endpoints of a West port path. Clocks and electrical failed only because
-their pending rows found nothing left to fail, and record because the
-recorded figures are run 008's. Every open item stands in `signoff/pending`.
-The RTL froze at commit fdef650, and the coarse estimator was split once
-since, for a sign-off report (the specification's RTL freeze section). The
-figures below come from run 011 (`runs/closure.rst`) unless a row says
-otherwise.
+**Status: not signed off.** Run 011 was one `make signoff` from an empty
+build folder with the files of commit e578399, RTL to GDS with the whole
+sign-off in both modes at SS, TT and FF and the project's checks. Runs 012
+and 013 continued in its build folder from the stages whose inputs changed.
+Run 013 (commit 07f45dc) gives `SIGNOFF FAIL masbate_cfo (not signed off): 26
+passed; failed: electrical, record; open: slack`. Two misses are left:
+setup in `func` at SS, -17.3 ps on one West port endpoint, and 20 pins of one
+net over the slew limit. Record fails because `runs/signoff.csv` still holds
+run 008's figures. Both misses stand in `signoff/pending` with their causes.
+The project checks pass 12 of 12. The RTL froze at commit fdef650, and the
+coarse estimator was split since, for a sign-off report (the specification's
+RTL freeze section). The figures below come from run 013
+(`runs/closure.rst`) unless a row says otherwise.
 
 ## Targets
 
@@ -34,46 +35,53 @@ otherwise.
 | throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | sign-off bench, workload run |
 | first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | sign-off bench, all runs |
 | NCO phase to next update, phase accumulator | at most 10 cycles, one cycle | 8 cycles, one cycle | `tests/run_loop_engine.sh` |
-| setup, `func`, SS | met | -27.7 ps, 6 endpoints (`s_axis_tuser[2]` to the slot compare) | sign-off, run 011 |
-| setup, `func`, TT and FF | met | +116.3 ps, +193.7 ps | sign-off, run 011 |
-| setup, `shift` | met | +868.5 ps (SS) | sign-off, run 011 |
-| hold, `func` | met at SS and FF | +23.2 ps (SS), +4.5 ps (FF) | sign-off, run 011 |
-| hold, `shift` | met at SS and FF | +0.3 ps (SS), +4.4 ps (FF) | sign-off, run 011 |
+| setup, `func`, SS | met | -17.3 ps, 1 endpoint (`s_axis_tuser[2]` to the slot compare) | sign-off, run 013 |
+| setup, `func`, TT and FF | met | +119.3 ps, +192.5 ps | sign-off, run 013 |
+| setup, `shift` | met | +868.1 ps (SS) | sign-off, run 013 |
+| hold, `func` | met at SS and FF | +21.4 ps (SS), +4.2 ps (FF) | sign-off, run 013 |
+| hold, `shift` | met at SS and FF | +12.6 ps (SS), +4.2 ps (FF) | sign-off, run 013 |
 | setup and hold uncertainty | 28 ps and 10 ps | in both SDCs | sign-off `sdc` check |
-| hold-fix cells | at most 10% of cell area | 1.95% (3,867 cells) | `flow/measure_targets.tcl`, run 011 |
-| skew per domain | 80 ps | dsp 49.2, cfg 6.6, mac 8.6 ps | `flow/measure_targets.tcl`, run 011 |
-| insertion delay | 350 ps, 420 ps for cfg_clk | dsp 322.6, cfg 347.6, mac 107.8 ps | `flow/measure_targets.tcl`, run 011 |
-| port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | sign-off `clocks`, run 011 |
-| SLVT share of cells | at most 25% | 1.24% | `flow/measure_targets.tcl`, run 011 |
-| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap; 1.8% with 50 um bumps (placement estimate, run 004) | sign-off `ir`, run 011 |
-| slew | Liberty's 320 ps | met; scan_en tree at most 93.5 ps routed | sign-off `electrical`, `flow/check_fanout_nets.tcl`, run 011 |
-| outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | sign-off `goals`, run 011 |
+| hold-fix cells | at most 10% of cell area | 1.94% (3,854 cells) | `flow/measure_targets.tcl`, run 013 |
+| skew per domain | 80 ps | dsp 48.2, cfg 6.9, mac 8.6 ps | `flow/measure_targets.tcl`, run 013 |
+| insertion delay | 350 ps, 420 ps for cfg_clk | dsp 320.3, cfg 347.4, mac 107.9 ps | `flow/measure_targets.tcl`, run 013 |
+| port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | sign-off `clocks`, run 013 |
+| SLVT share of cells | at most 25% | 1.24% | `flow/measure_targets.tcl`, run 013 |
+| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap; 1.8% with 50 um bumps (placement estimate, run 004) | sign-off `ir`, run 013 |
+| slew | Liberty's 320 ps | 20 pins of one net over at SS (worst 376.7 ps); scan_en tree met (93.5 ps routed, run 011) | sign-off `electrical`, run 013 |
+| outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | sign-off `goals`, run 013 |
 | utilization at the floorplan | measured against the 54% start | 56.84% | floorplan report, run 011 |
 | keep-out, pin sides, macro orientation, signal layers | as specified | all met | floorplan check and sign-off `routing`, run 011 |
-| scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | `tests/run_scan_shift.sh`, run 011 |
-| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | `tests/run_reset_xcheck.sh`, run 011 |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off, run 011 |
-| equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | sign-off, run 011 |
-| size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 115,074 placed | sign-off `size`, run 011 |
+| scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | `tests/run_scan_shift.sh`, run 013 |
+| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | `tests/run_reset_xcheck.sh`, run 013 |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off, run 013 |
+| equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | sign-off, run 013 |
+| size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 115,066 placed | sign-off `size`, run 013 |
 | line and branch coverage | 90% | 99.9% and 99.8% | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
 
 ## Open items
 
-- Setup at SS on the West port's burst number: the repair at FF, which
-  cannot see setup at SS, put 8 hold buffers on `s_axis_tuser[2]` into the
-  capture register's slot compare, and sign-off reads 30 ps of hold left at
-  FF. The ECO stage now removes hold buffers on setup-critical paths before
-  its FF session; that run is the next record.
-- The ECO stage routes the whole block again after its repairs, since an
-  incremental detailed route crashed, and setup is not repaired there because
-  every resizer move that swaps a cell crashes without a global route
+- Setup at SS on the West port's burst number (-17.3 ps): the repair at FF,
+  which cannot see setup at SS, put 9 hold buffers on `s_axis_tuser[2]` into
+  the capture register's slot compare. The ECO stage removes hold buffers on
+  setup-critical paths before its FF session, but its path search stopped at
+  1,000 paths of the group and missed this one. The search is widened in
+  commit 6e8a1a3, which has not been run.
+- Slew on one net (20 pins, worst 376.7 ps at SS): it met the limit in run
+  011 and went over after the ECO's full route in runs 012 and 013, and no
+  session after that route repairs slew.
+- The ECO stage routes the whole block again after its repairs, since a
+  route of the changed nets alone crashed the router, so its repairs are read
+  on wires that the route then replaces, and it repairs no setup, since every
+  resizer move that swaps a cell crashes without a global route
   (`runs/closure.rst`). Setup keeps a 30 ps margin from before routing.
+- `runs/signoff.csv` holds run 008's figures until a run passes and is
+  recorded.
 - In `shift` the kit's scan flop keeps its D checks with SE held at 1, so
   the crossings between trees on scan_clk take about 1,700 hold cells. A
   false hold path to the D pins in `shift`, with a proof like the one for SI
   in `func`, would free them; it is not made.
-- The cfg leaves land 47 ps after the mean dsp leaf; the reason to keep them
+- The cfg leaves land 48 ps after the mean dsp leaf; the reason to keep them
   there is in `runs/closure.rst`.
 - The sign-off drop is fed at every M9 strap and shows only the grid below
   M9; feed points at the real bumps are not configured.
