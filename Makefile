@@ -142,8 +142,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 
 final-report: $(BUILD_DIR)/final.odb
-	MODE=func $(OPENROAD) -log $(LOG_DIR)/final_report_func.log flow/final_report.tcl
-	MODE=shift $(OPENROAD) -log $(LOG_DIR)/final_report_shift.log flow/final_report.tcl
+	for mode in func shift; do for corner in SS FF; do \
+		MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(LOG_DIR)/final_report_$${mode}_$$corner.log \
+			flow/final_report.tcl || exit 1; \
+	done; done
+	cat $(BUILD_DIR)/reports/final_summary_*_SS.txt $(BUILD_DIR)/reports/final_summary_*_FF.txt \
+		> $(BUILD_DIR)/reports/final_summary.txt
 
 signoff: $(BUILD_DIR)/final.gds final-report
 	@mkdir -p $(TMPDIR)

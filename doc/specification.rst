@@ -504,8 +504,9 @@ divider register is clocked from the dsp trunk right after its mux, as an
 early tap outside the balanced sinks. As a balanced leaf it would reach about
 300 ps, and with its clock-to-output (71 ps), the cfg mux (39 ps) and a
 two-level cfg tree (85 ps) cfg_clk would reach about 495 ps, past its 420 ps
-insertion target. From the early tap the cfg leaves land about 50 to 60 ps
-after the mean dsp leaf and inside that target (see Clock trees).
+insertion target. From the early tap the cfg leaves land about 50 ps after
+the mean dsp leaf (48 ps in run 013) and inside that target (see Clock
+trees).
 
 cfg_clk and dsp_clk are one synchronous pair, timed both ways. A cfg-domain
 level that lasts one cfg cycle lasts two dsp cycles, so dsp-side logic takes
@@ -540,8 +541,8 @@ way to a leaf adds to the insertion delay.
   right after the dsp clock mux, through a buffer of its own placed a third
   of the way from the mux toward the divider. The buffer gives the divider a
   sharp clock edge, and its place keeps both the trunk's added wire and the
-  buffer's own wire short. The cfg leaves then land about 50 to 60 ps after
-  the mean dsp leaf, inside the cfg insertion target.
+  buffer's own wire short. The cfg leaves then land about 50 ps after the
+  mean dsp leaf (48 ps in run 013), inside the cfg insertion target.
 - Port budgets count from the mean arrival at the registers on port paths.
   A port register more than 15 ps from that mean, with those of its leaf,
   gets a leaf buffer of its own at their centre, tapped on the ungated tree
@@ -646,12 +647,14 @@ the scan ports with the outputs tied low.
 
 The flow orders the scan flops by domain (mac, then cfg, then dsp), and
 within a domain by columns one sixteenth of the core wide, taken alternately
-up and down, then cuts the order into sixteen chains of 485 or 486 flops.
+up and down, then cuts the order into sixteen chains of equal length (493
+or 494 flops in run 013).
 Within a chain the flops of one clock tree follow each other, the
 free-running tree first and then each gated tree, because a hop between two
 trees runs over the long unshared part of both clock paths and needs hold
 buffers. Only the chains at a domain boundary pass from one domain to
-another, so the design has two lockup latches (``scan_lockup_*``, DLLx1). Each is clocked by
+another, so the design has two lockup latches (``scan_lockup_*``, inserted
+as DLLx1, which the repair may size up). Each is clocked by
 the launching flop's clock and is open while that clock is low, so the next
 tree captures the bit half a cycle later whatever the skew between the
 trees. Every scan input and output has a buffer at the port. The reset
@@ -708,8 +711,8 @@ floorplanned in runs 007 and 008. The channels between the macro pairs are
   monitor at the DSP hot spot, among the loop engines.
 - Pins: West stream on the west edge, East stream on the east edge, grants,
   AXI4-Lite, clocks and resets on the north edge, scan pins at the mouths of
-  the south channels. Signals route on M1 to M7; the supply grid may use M8
-  and M9.
+  the south channels. Signals route on M2 to M7, since M1 carries the cell
+  pins and rails. The supply grid may use M8 and M9.
 
 RTL freeze
 ----------

@@ -48,16 +48,22 @@ proc added_since {states} {
     return [lsort $added]
 }
 
-# On extracted high-fanout nets repair_design can leave slew misses at a few far loads. The loads over
-# the limit on each net get a buffer of their own. Nets marked dont_touch, such as the designed scan
-# enable tree, are only reported.
+# On extracted high-fanout nets repair_design can leave slew misses at a few far loads, and the full
+# route at the end can add a third to a net's slew (one net's far loads went from 286 to 377 ps in
+# run 013). The loads above the limit less the ECO margin on each net get a buffer of their own. Nets
+# marked dont_touch, such as the designed scan enable tree, are only reported.
+set eco_slew_margin 25               ;# percent below the limit, since the full route added 32% to one net
+set slew_limit 320                   ;# ps, the library's and the specification's limit
+
 proc mend_slews {} {
-    global eco_slew_buffer
+    global eco_slew_buffer eco_slew_margin slew_limit
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
+    set_max_transition [expr {$slew_limit * (100 - $eco_slew_margin) / 100.0}] [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set text [sta::redirect_string_end]
+    set_max_transition $slew_limit [current_design]
     set groups {}
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
@@ -155,11 +161,48 @@ if {$step ne "route"} {
         lappend log [summary "$step unbuffered"]
     }
 
+    # SETUP
+    # The resizer cannot swap cells in these sessions (see below), so the cells of every path inside the
+    # setup margin go from LVT to SLVT through the database, which keeps their footprints. The full route
+    # moves paths by up to 30 ps: the worst path of run 013 met by 5.5 ps here and missed by 17.3 ps at
+    # sign-off. The hold sessions that follow see the faster paths.
+    if {$step eq "func_SS"} {
+        set db [ord::get_db]
+        set swapped 0
+        for {set round 0} {$round < 3} {incr round} {
+            set before $swapped
+            foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $setup_margin] {
+                foreach point [get_property $path points] {
+                    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                    if {![llength $cell]} {
+                        continue
+                    }
+                    set inst [sta::sta_to_db_inst $cell]
+                    set master [$inst getMaster]
+                    if {[$master isSequential] || [$master isBlock] || ![string match *_75t_L [$master getName]]} {
+                        continue
+                    }
+                    set faster [$db findMaster [string range [$master getName] 0 end-1]SL]
+                    if {$faster ne "NULL"} {
+                        $inst swapMaster $faster
+                        incr swapped
+                    }
+                }
+            }
+            if {$swapped == $before} {
+                break
+            }
+        }
+        lappend log "$step cells swapped to SLVT on setup paths: $swapped"
+        lappend log [summary "$step swapped"]
+    }
+
     # DESIGN
-    # test_mode is freed while the resizer works, because it leaves nets under case analysis alone. Setup
-    # is not repaired here. Without a global route in the session, every resizer move that swaps a cell
-    # crashes in the global router's callback (signal 11 in addDirtyNet), and a global route on the routed
-    # block misses pins (RSZ-0074). Setup keeps a margin from the repairs before routing instead.
+    # test_mode is freed while the resizer works, because it leaves nets under case analysis alone. The
+    # resizer does not repair setup here. Without a global route in the session, every resizer move that
+    # swaps a cell crashes in the global router's callback (signal 11 in addDirtyNet), and a global route
+    # on the routed block misses pins (RSZ-0074).
     set added_design {}
     if {$corner eq "SS"} {
         if {$mode eq "func"} {

@@ -46,7 +46,7 @@ RTL freeze section). The figures below come from run 013
 | insertion delay | 350 ps, 420 ps for cfg_clk | dsp 320.3, cfg 347.4, mac 107.9 ps | `flow/measure_targets.tcl`, run 013 |
 | port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | sign-off `clocks`, run 013 |
 | SLVT share of cells | at most 25% | 1.24% | `flow/measure_targets.tcl`, run 013 |
-| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap; 1.8% with 50 um bumps (placement estimate, run 004) | sign-off `ir`, run 013 |
+| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap; 1.8% with 10 um bumps at a 50 um pitch (placement estimate, run 004) | sign-off `ir`, run 013 |
 | slew | Liberty's 320 ps | 20 pins of one net over at SS (worst 376.7 ps); scan_en tree met (93.5 ps routed, run 011) | sign-off `electrical`, run 013 |
 | outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | sign-off `goals`, run 013 |
 | utilization at the floorplan | measured against the 54% start | 56.84% | floorplan report, run 011 |
