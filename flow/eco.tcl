@@ -54,6 +54,7 @@ proc added_since {states} {
 # marked dont_touch, such as the designed scan enable tree, are only reported.
 set eco_slew_margin 25               ;# percent below the limit, since the full route added 32% to one net
 set slew_limit 320                   ;# ps, the library's and the specification's limit
+set eco_shift_hold_margin 20.0       ;# ps
 
 proc mend_slews {} {
     global eco_slew_buffer eco_slew_margin slew_limit
@@ -217,14 +218,58 @@ if {$step ne "route"} {
         lappend log [summary "$step design"]
     }
 
+    # SETUP-CRITICAL NETS
+    # A hold session at FF cannot see setup at SS. In run 011 the FF session put a hold buffer on the
+    # West port's burst number ahead of the slot compare, which then missed setup at SS by 27.7 ps. The
+    # nets of every path within twice the setup margin at SS, a hold buffer's delay there and the route's
+    # drift, are written out here, and the later hold sessions keep them dont_touch. Hold is then
+    # repaired on the branches that only the short paths use.
+    if {$step eq "func_SS"} {
+        set critical {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 10 \
+                -slack_max [expr {2 * $setup_margin}]] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[catch {get_nets -quiet -of_objects $pin} net] || ![llength $net]} {
+                    continue
+                }
+                set net [sta::sta_to_db_net $net]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set critical [$net getName] 1
+                }
+            }
+        }
+        write_list $build_dir/eco_setup_nets.txt [lsort [dict keys $critical]]
+        lappend log "$step nets on setup paths kept from hold repair: [dict size $critical]"
+    }
+    set protected {}
+    if {$step ne "func_SS"} {
+        set file [open $build_dir/eco_setup_nets.txt]
+        foreach name [split [read $file] "\n"] {
+            set net [expr {$name eq "" ? "NULL" : [$block findNet $name]}]
+            if {$net ne "NULL" && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend protected $net
+            }
+        }
+        close $file
+        lappend log "$step nets kept from hold repair: [llength $protected]"
+    }
+
     # HOLD
+    # The full route took 13 ps of hold in shift from a West port path whose wires it replaced (run 014:
+    # +18.6 ps in the SS session, +5.3 ps at sign-off, -2.9 ps at FF), so shift keeps a wider margin
+    # here than before routing. In func the same route moved hold by less than 1 ps.
     set before_hold [dict create]
     foreach inst [$block getInsts] {
         dict set before_hold [$inst getName] 1
     }
-    set margin [expr {$mode eq "func" ? $hold_margin : $shift_hold_margin}]
+    set margin [expr {$mode eq "func" ? $hold_margin : $eco_shift_hold_margin}]
     repair_timing -hold -hold_margin $margin -setup_margin 0
     set added_hold [added_since $before_hold]
+    foreach net $protected {
+        $net setDoNotTouch 0
+    }
 
     # PLACEMENT
     # Cells that the repairs left alone are locked, so only new and resized cells move.
