@@ -136,8 +136,34 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 	bash flow/gds.sh $(BUILD_DIR)
 
+# VIEWS
+# The hand-off views for chip integration, from the final database. The stamp hashes the final files
+# themselves and names no rule of theirs, so this target never reruns an earlier stage: it stops if one
+# is missing. The kit has one extraction rule set, so each corner's parasitics are the same extraction.
+.PHONY: views
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_STEPS := lef sdc_func sdc_shift lib_SS lib_TT lib_FF
+FINAL_FILES := $(addprefix $(BUILD_DIR)/,final.odb final.v final_power.v final.spef final.gds)
+
+$(BUILD_DIR)/views.stamp: FORCE
+	@for file in $(FINAL_FILES); do test -s $$file || { echo "no $$file: make final gds first"; exit 1; }; done
+	$(call stamp,$(FINAL_FILES) flow/setup.tcl flow/views.tcl $(SDC_FILES))
+
+$(VIEW_DIR)/$(DESIGN)_FF.spef: $(BUILD_DIR)/views.stamp
+	@mkdir -p $(VIEW_DIR)
+	for step in $(VIEW_STEPS); do \
+		VIEWS_STEP=$$step $(OPENROAD) -log $(LOG_DIR)/views_$$step.log flow/views.tcl || exit 1; \
+	done
+	cp $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	cp $(BUILD_DIR)/final_power.v $(VIEW_DIR)/$(DESIGN)_power.v
+	for corner in SS TT FF; do cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN)_$$corner.spef; done
+
+views: $(VIEW_DIR)/$(DESIGN)_FF.spef
+
 # SIGN-OFF
-# Every result from the committed files to GDS, then the sign-off command and the project's own checks.
+# Every result from the committed files to GDS and the hand-off views, then the sign-off command and the
+# project's own checks.
 # All of them run even when one fails, and the target fails if any did.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 
@@ -149,7 +175,7 @@ final-report: $(BUILD_DIR)/final.odb
 	cat $(BUILD_DIR)/reports/final_summary_*_SS.txt $(BUILD_DIR)/reports/final_summary_*_FF.txt \
 		> $(BUILD_DIR)/reports/final_summary.txt
 
-signoff: $(BUILD_DIR)/final.gds final-report
+signoff: $(BUILD_DIR)/final.gds final-report views
 	@mkdir -p $(TMPDIR)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \

@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The scan flops keep their SI checks whatever SE holds, so the chain paths are timed here too, and one
-# chain crosses from mac_clk to cfg_clk at a lockup latch. With scan_en held at 0 the scan flop's function
+# The scan flops keep their SI checks whatever SE holds, so the chain paths are timed here too, and the
+# chains cross from mac_clk to cfg_clk and from cfg_clk to dsp_clk at lockup latches. With scan_en held at 0 the scan flop's function
 # (SE ? SI : D) does not depend on SI, so no chain path carries data in this mode. Each path to an SI pin
 # is bounded to one dsp cycle, and no path to an SI pin keeps a hold check here. Shift mode times the
 # chains in full.

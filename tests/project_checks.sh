@@ -76,6 +76,10 @@ step fanout_nets_catch_spoiled fails fanout_nets_spoiled
 step hold_classes_catch_missing fails hold_classes_missing
 step hold_classes hold_classes
 
+# HAND-OFF VIEWS
+step views env BUILD_DIR="$build" THREADS="$threads" bash tests/check_views.sh
+step views_catch_spoiled fails env BUILD_DIR="$build" THREADS="$threads" bash tests/check_views.sh --spoil
+
 # RTL
 step four_state_reset bash tests/run_reset_xcheck.sh
 step four_state_reset_catches_fault fails bash tests/run_reset_xcheck.sh --fault

@@ -1,0 +1,770 @@
+Masbate-CFO integration
+=======================
+
+``masbate_cfo`` goes on the chip as one hard macro of 244.350 x 189.000 um.
+It holds about 115,000 standard cells and eight ``fakeram_256x128`` SRAMs in
+a row along its south edge. The West sample stream enters on the west edge
+and the derotated stream leaves on the east edge. The grants, the AXI4-Lite
+register port, the clocks and the resets are on the north edge, and the scan
+pins on the south edge. Signals route on M2 to M7 inside the block, and its
+supply pins are the M9 straps. It is signed off at 1.0625 GHz in a functional
+mode (``func``) and a scan-shift mode (``shift``), each at SS, TT and FF.
+Function, ports and registers are given in the Masbate-CFO specification and
+the Masbate-CFO interface.
+
+The block is not signed off yet. Run 013 is the latest complete run, and
+every figure below that depends on a run is taken from it and marked with it.
+Apart from the pin tables, those figures stand in one table (Figures of run
+013) so that the final run's figures can replace them. Two misses are still
+open (see Open items).
+
+Coordinates are in um in the block's own frame, with the origin at the lower
+left corner of the die as drawn.
+
+Outline
+-------
+
+The outline has been fixed since the RTL freeze (Masbate-CFO specification,
+Floorplan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 244.350 x 189.000 um (46,182 um2)
+   * - core
+     - 240.030 x 184.680 um, inset 2.160 um on every side
+   * - rows
+     - ``asap7sc7p5t``, 0.27 um high, 0.054 um site
+   * - SRAMs
+     - eight of 16.72 x 84 um, from y = 2.160 to 86.160 um, in four pairs
+       whose pin edges face a channel of 26.567 um
+   * - keep-out
+     - 24 x 24 um, from (110.175, 106.160) to (134.175, 130.160)
+   * - signal layers
+     - M2 to M7 (M1 carries the cell pins and rails)
+   * - supply layers
+     - M1, M2 and M5 to M9, M8 and M9 for supply only
+
+The west and east pins are on M4 and the north and south pins on M5, the
+layers that run into those edges. The block is therefore placed as drawn or
+mirrored. A quarter turn would leave every pin on a layer that runs along its
+edge.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.024 x 0.084 um that touches the die
+edge, on M4 at the west and east edges and on M5 at the north and south
+edges. Pins are at least 0.096 um apart. The tables give each group's span
+along its edge (pin centres), counted from the south end of the west and east
+edges and from the west end of the north and south edges. The pin placer
+ordered the bits by the logic behind them, so the bits of a bus are not in
+index order along the edge. The LEF abstract gives every pin.
+
+Side pins stay at least 4 um above the SRAM row. The scan pins sit at the
+mouths of the four channels between the SRAM pairs, the inputs on the west
+side of each channel and the outputs on its east side.
+
+.. list-table:: West edge (run 013)
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - count
+     - layer
+     - span (um)
+   * - ``s_axis_tdata[127:0]``
+     - in
+     - 128
+     - M4
+     - 90.252 to 109.260
+   * - ``s_axis_tuser[4:0]``
+     - in
+     - 5
+     - M4
+     - 94.668 to 96.588
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - M4
+     - 102.444
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - M4
+     - 115.212
+
+.. list-table:: East edge (run 013)
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - count
+     - layer
+     - span (um)
+   * - ``m_axis_tdata[127:0]``
+     - out
+     - 128
+     - M4
+     - 90.252 to 186.828
+   * - ``m_axis_tuser[24:0]``
+     - out
+     - 25
+     - M4
+     - 106.668 to 123.852
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - M4
+     - 111.564
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - M4
+     - 111.660
+
+.. list-table:: North edge (run 013)
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - count
+     - layer
+     - span (um)
+   * - ``mac_grant_data[63:0]``
+     - in
+     - 64
+     - M5
+     - 67.788 to 99.468
+   * - ``mac_grant_valid``, ``mac_grant_ready``
+     - in, out
+     - 2
+     - M5
+     - 84.300 to 84.876
+   * - ``mac_rst_n``, ``dsp_rst_n``, ``cfg_rst_n``
+     - in
+     - 3
+     - M5
+     - 88.812 to 90.348
+   * - ``mac_clk``, ``dsp_clk``
+     - in
+     - 2
+     - M5
+     - 93.804 to 93.900
+   * - ``s_axil_rdata[31:0]``
+     - out
+     - 32
+     - M5
+     - 91.596 to 115.500
+   * - ``s_axil_awaddr[7:2]``, ``s_axil_wstrb[3:0]``,
+       ``s_axil_wdata[15:0]``
+     - in
+     - 26
+     - M5
+     - 95.340 to 108.780
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bresp[1]``,
+       ``s_axil_bvalid``
+     - out
+     - 4
+     - M5
+     - 99.564 to 101.100
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``
+     - in
+     - 3
+     - M5
+     - 100.236 to 100.716
+   * - ``s_axil_araddr[7:2]``, ``s_axil_arvalid``, ``s_axil_rready``
+     - in
+     - 8
+     - M5
+     - 111.564 to 112.524
+   * - ``s_axil_rvalid``, ``s_axil_arready``, ``s_axil_rresp[1]``
+     - out
+     - 3
+     - M5
+     - 113.004 to 114.636
+   * - ``cfg_clk_out``
+     - out
+     - 1
+     - M5
+     - 114.156
+   * - ``s_axil_bresp[0]``, ``s_axil_rresp[0]`` (always 0),
+       ``s_axil_wdata[31:16]``, ``s_axil_awaddr[1:0]``,
+       ``s_axil_araddr[1:0]`` (not read)
+     - out, in
+     - 22
+     - M5
+     - 241.068 to 243.564
+
+The 22 pins in the last row carry no logic inside the block, so the placer
+put them in the north-east corner. The chip can tie the unread inputs to
+either level.
+
+.. list-table:: South edge (run 013)
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - count
+     - layer
+     - span (um)
+   * - ``scan_in[3:0]``
+     - in
+     - 4
+     - M5
+     - 19.884 to 20.172
+   * - ``scan_out[3:0]``
+     - out
+     - 4
+     - M5
+     - 44.076 to 44.364
+   * - ``scan_in[7:4]``
+     - in
+     - 4
+     - M5
+     - 79.980 to 80.268
+   * - ``scan_en``
+     - in
+     - 1
+     - M5
+     - 89.964
+   * - ``test_mode``
+     - in
+     - 1
+     - M5
+     - 93.804
+   * - ``scan_out[7:4]``
+     - out
+     - 4
+     - M5
+     - 104.076 to 104.364
+   * - ``scan_clk``
+     - in
+     - 1
+     - M5
+     - 139.980
+   * - ``scan_in[11:8]``
+     - in
+     - 4
+     - M5
+     - 140.076 to 140.364
+   * - ``scan_out[11:8]``
+     - out
+     - 4
+     - M5
+     - 164.172 to 164.460
+   * - ``scan_in[15:12]``
+     - in
+     - 4
+     - M5
+     - 199.980 to 200.268
+   * - ``scan_out[15:12]``
+     - out
+     - 4
+     - M5
+     - 224.172 to 224.460
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - source
+   * - ``dsp_clk``
+     - in
+     - 941.176 ps (1.0625 GHz)
+     - chip PLL
+   * - ``cfg_clk``
+     - none
+     - 1,882.353 ps
+     - the dsp clock after its mux, divided by two on the block
+   * - ``cfg_clk_out``
+     - out
+     - 1,882.353 ps
+     - ``cfg_clk`` after the cfg mux and an output buffer
+   * - ``mac_clk``
+     - in
+     - 2,560 ps (390.625 MHz)
+     - PON MAC, asynchronous
+   * - ``scan_clk``
+     - in
+     - 10 ns (100 MHz)
+     - tester, ``shift`` only
+
+``dsp_clk`` is the root of the block's main tree. The divider register is
+clocked from the dsp trunk right after the dsp mux, through a buffer of its
+own, and ``cfg_clk`` starts at the buffer after the divider. cfg_clk and
+dsp_clk are one synchronous pair and are timed both ways. The cfg leaves land
+later than the mean dsp leaf, inside the cfg insertion target (Masbate-CFO
+specification, Clock trees), and the figures table gives both mean arrivals.
+
+``cfg_clk_out`` is cfg_clk brought out through the cfg mux and a buffer, so
+its edges follow cfg_clk's with a fixed delay. The AXI4-Lite master must be
+clocked from this pin, since the register port is timed against it. At chip
+level the pin is declared as a clock generated from the block's ``dsp_clk``
+pin, divided by two. Its phase is set by the joint reset:
+
+- After the joint release of ``dsp_rst_n`` and ``cfg_rst_n`` it is low after
+  dsp edge 3, rises on edge 4 and then on every even-numbered dsp edge
+  (Masbate-CFO interface, Reset sequence).
+- A reset of ``dsp_rst_n`` or ``cfg_rst_n`` alone leaves it running in its
+  phase.
+- The divider has no reset and never stops. During the power-on reset the
+  pin has no defined edge.
+
+``mac_clk`` has no relation to dsp_clk. Only the grant FIFO (Gray pointers
+into two-flop synchronizers) and the reset synchronizers cross between them,
+and those paths are bounded inside the block, so the chip treats mac_clk as
+asynchronous to dsp_clk and cfg_clk.
+
+Each functional clock passes a clock mux (``u_clocks.u_dsp_mux``,
+``u_cfg_mux``, ``u_mac_mux``) that selects ``scan_clk`` when ``test_mode``
+is 1. In ``shift`` all three trees and ``cfg_clk_out`` therefore carry
+scan_clk, and the divider is bypassed. Note that the muxes are plain AO22
+gates with no glitch protection. ``test_mode`` must change only while the
+clocks on both mux inputs are low, to avoid short pulses on the trees. The
+divider toggles on scan_clk in ``shift``, so after a test the cfg phase is
+arbitrary until the next joint reset.
+
+Four clock gates (coarse estimator, each loop engine, derotator) take
+``scan_en`` as their test enable, so they pass the clock in ``shift``.
+
+The targets are 350 ps of insertion delay for dsp_clk and mac_clk, 420 ps for
+cfg_clk and 80 ps of skew per domain, taken at SS at the latest and earliest
+register of each domain. Hold-fix cells may take at most 10% of the
+standard-cell area. The measured figures, with the hold cells by class, are
+in the figures table. Most hold cells are spent in ``shift``, where the kit's
+scan flop keeps its D checks with SE held at 1 and the three trees carry one
+clock.
+
+Port timing
+-----------
+
+The budgets below are the external delays of the block's constraints. An
+input budget is how late after the reference edge the outside may bring a
+signal to the pin. An output budget is how much of the period the outside
+keeps between the pin and its own capture edge. The minimum of 0 means that
+inputs are held until the reference edge and that outputs may change from
+that edge on.
+
+For dsp_clk, mac_clk and scan_clk the reference edge is the clock's mean
+arrival at the block's registers on port paths, which the figures table gives
+per corner. The chip balances its own launch and capture registers to that
+arrival. For the AXI4-Lite ports the reference is the rising edge of
+``cfg_clk_out`` at the block's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - reference
+     - input, max / min (ps)
+     - output, max / min (ps)
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``
+     - ``func``
+     - dsp_clk
+     - 425 / 0
+     -
+   * - ``s_axis_tready``
+     - ``func``
+     - dsp_clk
+     -
+     - 425 / 0
+   * - ``m_axis_*``
+     - ``func``
+     - dsp_clk
+     -
+     - 375 / 0
+   * - ``mac_grant_data``, ``mac_grant_valid``
+     - ``func``
+     - mac_clk
+     - 1,300 / 0
+     -
+   * - ``mac_grant_ready``
+     - ``func``
+     - mac_clk
+     -
+     - 1,300 / 0
+   * - ``s_axil_*`` inputs
+     - ``func``
+     - cfg_clk_out
+     - 1,000 / 0
+     -
+   * - ``s_axil_*`` outputs
+     - ``func``
+     - cfg_clk_out
+     -
+     - 1,000 / 0
+   * - ``scan_out``
+     - ``func``
+     - dsp_clk
+     -
+     - 375 / 0
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - scan_clk
+     - 2,000 / 0
+     - 2,000 / 0
+   * - every functional port
+     - ``shift``
+     - scan_clk
+     - 2,000 / 0
+     - 2,000 / 0
+
+Three groups of pins have no budget:
+
+- ``dsp_rst_n``, ``cfg_rst_n`` and ``mac_rst_n`` assert asynchronously and
+  are released through the block's synchronizers. Their wires inside the block
+  are bounded to 941.176 ps with no hold check, so the chip can drive them
+  from any domain.
+- ``scan_in`` in ``func`` reaches only SI pins, which no flop selects with
+  ``scan_en`` at 0. It is bounded to 941.176 ps like an asynchronous input.
+- ``test_mode`` and ``scan_en`` are constants in each mode (0 in ``func``, 1
+  in ``shift``), so the chip must hold them steady.
+
+In ``shift`` the functional ports carry no data. Their budgets keep the
+timer's D checks of the scan flops met, and the functional outputs toggle
+with the shifted bits, so the chip must ignore them while shifting.
+
+The block was signed off with these drivers, loads and margins:
+
+- every input driven by ``BUFx4f_ASAP7_75t_L``, clock pins included
+- 4 fF on every output, 10 fF on ``mac_grant_ready``, the ``s_axil_*``
+  outputs and ``cfg_clk_out``
+- timing derates of 0.95 (early) and 1.05 (late) on all delays, and 0.90 and
+  1.10 on the SRAM's own delays, because the SRAM has only a typical view
+- clock uncertainty of 28 ps for setup and 10 ps for hold on every clock, in
+  both modes
+- setup and hold at SS (0.63 V, 100 C), TT and FF in both modes, with one set
+  of RC rules for the slow and the fast corner
+
+Resets
+------
+
+Each reset pin (active low, asynchronous assertion) has a two-flop
+synchronizer in its domain followed by two plain flops (Masbate-CFO
+specification, Resets). Power-on asserts all three together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+     - minimum length
+   * - ``dsp_rst_n``
+     - aborts bursts in flight without TLAST, clears the dsp side and
+       flushes the grant FIFO, while the registers keep their values
+     - 12 mac_clk cycles (30.72 ns)
+   * - ``cfg_rst_n``
+     - registers to their defaults, while bursts in flight finish with
+       their own settings
+     - 12 cfg_clk cycles (22.59 ns)
+   * - ``mac_rst_n``
+     - flushes the grant FIFO on both sides
+     - 12 mac_clk cycles (30.72 ns)
+
+The minimum lengths cover the synchronizer and the pipeline, the crossing of
+the FIFO flush to the other side, and margin. A shorter reset is outside the
+specification.
+
+After a release the ports come up as follows, counting rising edges of the
+port's own clock:
+
+- ``s_axis_tready`` rises no earlier than the 4th and no later than the 6th
+  dsp edge after ``dsp_rst_n`` rises.
+- ``mac_grant_ready`` rises no earlier than the 4th and no later than the 8th
+  mac edge after the later of ``mac_rst_n`` and ``dsp_rst_n``.
+- The AXI4-Lite ready outputs rise no later than the 6th cfg edge after
+  ``cfg_rst_n`` rises.
+- After the joint reset (power-on), the AXI4-Lite ready outputs are low from
+  dsp edge 4, provided that the master holds its valid outputs low, and
+  ``s_axil_bvalid`` and ``s_axil_rvalid`` from dsp edge 8. Before these
+  edges the five outputs are undefined.
+
+A transfer presented in the first cycle that a ready is high is taken.
+
+Scan test
+---------
+
+The block has sixteen scan chains, chain ``i`` from ``scan_in[i]`` to
+``scan_out[i]``, stitched after placement and balanced within one flop.
+Every scan pin has a buffer at the port. The chains run through the mac
+flops, then the cfg flops, then the dsp flops, so only the chain at each
+domain boundary passes from one domain to another. Both boundaries fall in
+chain 0, which holds the design's two lockup latches (``scan_lockup_*``).
+Each latch is clocked by the launching flop's clock and is open while that
+clock is low, so it adds no shift cycle. The reset synchronizers and the
+divider are off the chains.
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and drives
+``scan_clk`` at up to 100 MHz (10 ns, the ``shift`` mode's period).
+``scan_clk`` then reaches every flop through the three clock muxes and the
+clock gates. Every scan flop drives its successor from QN. ``scan_out[i]``
+therefore repeats ``scan_in[i]`` after as many ``scan_clk`` cycles as chain
+``i`` has flops, inverted when that count is odd. The chain lengths are in
+the figures table, and the stitch stage writes the order of every chain,
+element by element, with the layout. The scan shift simulation checks order,
+length and inversion on the final netlist with every other input, the resets
+included, held low.
+
+``scan_en`` drives about 7,900 SE pins through a tree of its own built at
+stitching, with a slew target of 100 ps at SS at placement against the SE
+pin's limit of 320 ps. The routed slew is in the figures table.
+
+Capture (``test_mode`` at 1, ``scan_en`` at 0) is neither timed nor
+simulated. Sign-off has the two modes ``func`` and ``shift`` only, and
+``scan_en`` is a constant in both, so its transitions are not timed either.
+
+Supplies
+--------
+
+The block has one supply domain, ``VDD`` and ``VSS``, with no switches. The
+grid was sized for a static drop under 3% per rail with 3.5 mW in each SRAM,
+fed from 10 um bumps on a 50 um pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch per net (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - standard-cell grid, and straps over each SRAM that join its M4 supply
+       pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - grid
+   * - M7
+     - vertical
+     - 0.544
+     - 6.48
+     - grid
+   * - M8
+     - horizontal
+     - 1.6
+     - 8.64
+     - grid
+   * - M9
+     - vertical
+     - 1.6
+     - 8.64
+     - grid and supply pins
+
+The supply pins are the M9 straps, 28 of each net, 1.6 um wide, running the
+height of the core from y = 2.151 um. VDD straps are centred at
+x = 8.360 + 8.64 k um and VSS straps at x = 5.160 + 8.64 k um, for k = 0 to
+27. The strap pitch is closer than a 10 um bump is wide, so every bump lands
+on straps of both nets.
+
+The sign-off drop is static at TT with ideal supplies at every M9 pin shape,
+so it shows only the grid below M9. The flow's own estimate with bumps of
+10 um on a 50 um pitch is older (run 004, at placement). The chip's drop
+analysis with its real bump map therefore replaces both.
+
+Power is taken at TT on the sign-off bench's workload run in ``func``. The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The SRAM figure is the macro model's own power plus the 3.5 mW per SRAM
+that the sign-off configuration adds, since the model's figure is not a
+measured one.
+
+Keep-out
+--------
+
+A square of 24 x 24 um from (110.175, 106.160) to (134.175, 130.160), centred
+in x and 20 um above the SRAM row, is kept for the chip's thermal and process
+monitor at the DSP hot spot among the loop engines. The rows stop at its
+edges, so it holds no cells, no taps and no followpin rails. A placement
+blockage and routing obstructions on M1 to M4 cover it, and the block has no
+wire or via below M5 inside it.
+
+The monitor gets the device layers and M1 to M4 inside the square. Above it
+the block's VDD and VSS straps cross on M5 to M9, so a monitor on the core
+supply can tap the M5 straps. A few of the block's signal wires also cross on
+M5 and M6 (figures table). The monitor's signals can leave the square only
+upward, through layers that the block uses as well, so their tracks must be
+agreed with the block. None are reserved today.
+
+Figures of run 013
+------------------
+
+Run 013 is commit 07f45dc, continued in run 011's build folder from the ECO
+stage (Closure runs, Run 013). Slacks are worst slacks over every endpoint,
+and skew and insertion are at SS with the late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 013
+     - source
+   * - setup, ``func``, SS / TT / FF
+     - -17.3 ps on 1 endpoint (``s_axis_tuser[2]`` to
+       ``u_capture.slot_equal[3]``) / +119.3 / +192.5 ps
+     - sign-off, run 013
+   * - hold, ``func``, SS / TT / FF
+     - +21.4 / +11.0 / +4.2 ps
+     - sign-off, run 013
+   * - setup, ``shift``, SS / TT / FF
+     - +868.1 / +888.6 / +901.2 ps
+     - sign-off, run 013
+   * - hold, ``shift``, SS / TT / FF
+     - +12.6 / +13.1 / +4.2 ps
+     - sign-off, run 013
+   * - slew and capacitance
+     - 20 pins of one net over the 320 ps limit at SS (worst 376.7 ps), 21 at
+       FF (worst 394.6 ps), no capacitance over its limit
+     - sign-off, run 013
+   * - mean clock arrival at the port registers, SS / TT / FF
+     - dsp_clk 268.5 / 205.3 / 172.0 ps, cfg_clk 316.8 / 235.2 / 191.2 ps,
+       mac_clk 92.9 / 71.0 / 59.2 ps, scan_clk in ``shift``
+       359.8 / 278.1 / 234.3 ps
+     - sign-off, run 013
+   * - farthest port register from that mean, SS
+     - dsp_clk 21.8 ps (limit 47.1), cfg_clk 2.3 ps (limit 94.1), mac_clk
+       1.9 ps (limit 128.0), scan_clk 121.4 ps (limit 500.0)
+     - sign-off, run 013
+   * - clock slew at the registers, TT
+     - 28.0 ps at most (limit 60)
+     - sign-off, run 013
+   * - skew / insertion per domain
+     - dsp_clk 48.2 / 320.3 ps, cfg_clk 6.9 / 347.4 ps, mac_clk
+       8.6 / 107.9 ps
+     - target measurement, run 013
+   * - hold-fix cells
+     - 3,854 cells, 281.0 um2, 1.94% of the standard-cell area
+     - target measurement, run 013
+   * - hold cells by class
+     - scan-chain hops 666, SRAM inputs 0, cfg to dsp 530, dsp to cfg 2, mac
+       crossings 1,194, ports 853, other 609
+     - hold-cell classes, run 013
+   * - SLVT share
+     - 1.24% (1,431 cells)
+     - target measurement, run 013
+   * - cells
+     - 115,066 placed cells (14,479.7 um2), 5,078 taps, 141,749 fill and
+       decap cells, 58.35% utilization after routing
+     - sign-off and final report, run 013
+   * - routing
+     - 475,266 um of signal wire on M2 to M7 (233.6 um on M7), 0 router
+       violations
+     - sign-off, run 013
+   * - scan chains
+     - 7,895 scan flops, chains 0 to 6 of 494 flops, chains 7 to 15 of 493,
+       2 lockup latches in chain 0, all flushed and read back in order on
+       the final netlist
+     - stitch report and scan shift simulation, run 013
+   * - ``scan_en`` tree, routed slew at SS
+     - 76.5 ps at most (``u_coarse_gate`` SE pin), branches 58.4 ps
+     - routed fanout check, run 013
+   * - power, TT, workload run (4,598 ns, 440.6 nJ)
+     - 95.8 mW: SRAMs 52.3 mW (24.3 mW from the model, 28.0 mW added),
+       combinational 26.7 mW, sequential 11.7 mW, clock 5.2 mW, with
+       1.2 mW of leakage in the total
+     - sign-off, run 013
+   * - static drop at TT, 0.7 V, fed at the 28 M9 pin shapes of each rail
+     - VDD 0.30% (2.07 mV), VSS 0.41% (2.84 mV), limit 3%
+     - sign-off, run 013
+   * - static drop with 10 um bumps on a 50 um pitch
+     - VDD 1.80%, VSS 1.71% (flow estimate at placement)
+     - flow report, run 004
+   * - keep-out
+     - no cell and no wire or via on M1 to M4 inside, while signal wires on
+       M5 (9 segments) and M6 (3 segments) and the supply straps on M5 to M9
+       cross it
+     - final layout, run 013
+   * - DRC and LVS
+     - 0 DRC violations on 95 of the die's 475 windows, and LVS traced the
+       metal to the cell pins (the kit has no LVS deck). Both take the SRAMs
+       as their LEF pins.
+     - sign-off, run 013
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the final run, and the LEF and the Liberty
+files are committed under ``views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - final layout with fill, in which the eight SRAMs are empty cells named
+       ``fakeram_256x128`` because the kit's macro has no layout
+   * - LEF abstract
+     - outline, signal pins on M4 and M5, supply pins on M9, obstructions
+   * - Liberty
+     - timing model at SS, TT and FF
+   * - netlist
+     - Verilog without supply pins, and with them for LVS
+   * - SPEF
+     - extracted parasitics for each corner
+   * - SDC
+     - one file for ``func`` and one for ``shift``
+
+The Liberty model has known limits for a block whose cfg_clk is divided
+inside. Liberty cannot declare a clock made inside the cell, so
+``cfg_clk_out`` is an output pin with an arc from ``dsp_clk``, and the chip's
+constraints declare the generated clock on it again. The AXI4-Lite pins'
+checks can only be related to a clock input pin of the model, which is
+``dsp_clk``. A timer will then take the next dsp_clk edge after a
+``cfg_clk_out`` launch as the capture edge, one dsp period instead of the cfg
+period, unless the chip's constraints give those pins a multicycle path of
+two. Which dsp_clk edges carry a cfg edge follows from the joint reset and is
+not in the model. In ``shift`` the same pin carries scan_clk through the cfg
+mux, which needs the model of that mode. This paragraph will be completed
+with the model's comparison against the block's own sign-off once the views
+of the final run are built.
+
+Open items
+----------
+
+- Setup in ``func`` at SS misses by 17.3 ps on one West port endpoint
+  (run 013). The path from ``s_axis_tuser[2]`` to
+  ``u_capture.slot_equal[3]`` still holds 9 hold buffers from the repair at
+  FF. The ECO's removal of hold buffers on setup-critical paths read only the
+  first 1,000 paths of the group. The search is widened in commit 6e8a1a3,
+  which has not been run. Until it closes, the West inputs meet the block's
+  timing at SS only if they arrive 17.3 ps inside their 425 ps budget.
+- Slew on one internal net (``net11731``, 22 loads): 20 pins over the limit
+  at SS (run 013). It met the limit in run 011 and went over after the ECO
+  stage's full route, which no later session repairs.
+- The ECO stage routes the whole block again after its repairs and repairs no
+  setup, so setup keeps the 30 ps margin from before routing (Closure runs,
+  ECO stage).
+- The sign-off record still holds run 008's figures until a run passes and
+  is recorded.
+- In ``shift`` about 1,700 hold cells sit on functional paths, because the
+  kit's scan flop keeps its D checks with SE held at 1. A false hold path to
+  the D pins in ``shift``, with a proof like the one for SI in ``func``,
+  would free them. It is not made.
+- The cfg leaves land about 48 ps after the mean dsp leaf at SS. The reason
+  to keep them there is given in Closure runs, Run 011.
+- The static drop is fed at every M9 strap. Feed points at the chip's real
+  bumps are not configured.
+- Capture in test mode and the transitions of ``scan_en`` are not covered by
+  sign-off (see Scan test).
+- Size: the requirements estimated 50,000 placed cells, and two engines, the
+  smallest legal count, place about 115,000 (Masbate-CFO specification, Cell
+  budget).
