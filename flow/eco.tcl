@@ -54,6 +54,7 @@ proc added_since {states} {
 # marked dont_touch, such as the designed scan enable tree, are only reported.
 set eco_slew_margin 25               ;# percent below the limit, since the full route added 32% to one net
 set slew_limit 320                   ;# ps, the library's and the specification's limit
+set eco_hold_margin 15.0             ;# ps
 set eco_shift_hold_margin 20.0       ;# ps
 
 proc mend_slews {} {
@@ -257,14 +258,16 @@ if {$step ne "route"} {
     }
 
     # HOLD
-    # The full route took 13 ps of hold in shift from a West port path whose wires it replaced (run 014:
-    # +18.6 ps in the SS session, +5.3 ps at sign-off, -2.9 ps at FF), so shift keeps a wider margin
-    # here than before routing. In func the same route moved hold by less than 1 ps.
+    # The full route at the end moves hold on paths whose wires it replaces, the more the more nets it
+    # routes anew. It took 13 ps in shift from a West port path (run 014: +18.6 ps in the SS session, -2.9
+    # ps at FF at sign-off), and once the shift session had added 5,621 cells it took 7 ps in func from a
+    # dsp to cfg register-port path (run 015: at least +5.2 ps in the FF session, -1.9 ps at sign-off). Both
+    # modes keep a wider margin here than before routing.
     set before_hold [dict create]
     foreach inst [$block getInsts] {
         dict set before_hold [$inst getName] 1
     }
-    set margin [expr {$mode eq "func" ? $hold_margin : $eco_shift_hold_margin}]
+    set margin [expr {$mode eq "func" ? $eco_hold_margin : $eco_shift_hold_margin}]
     repair_timing -hold -hold_margin $margin -setup_margin 0
     set added_hold [added_since $before_hold]
     foreach net $protected {

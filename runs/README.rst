@@ -153,6 +153,16 @@ hold over both modes and all corners).
      - 0
      - 14,480
      - 115,066
+   * - 014
+     - commit 6fa13b9
+     - GDS and sign-off
+     - +17.8
+     - 0
+     - -2.9 (shift, FF)
+     - 0
+     - 0
+     - 14,480
+     - 115,059
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
 008 in ``second_pass.rst``, 009 to 013 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of the sign-off

@@ -452,3 +452,82 @@ nets alone, so its last figures are read on wires that no longer exist. The
 next steps are the fixed search, and a second round of the repair sessions
 on the re-routed block with a route of their changes only, or a slew margin
 of 30% before the ECO.
+
+Run 014: SLVT swap on setup paths, slew mend with a margin
+----------------------------------------------------------
+
+Commit 6fa13b9 from the ECO stage, in the same build folder. Two findings
+from run 013 led to it:
+
+- ``net11731`` (22 loads, driven from 85 um away) read 285.6 ps at its far
+  loads on run 011's routed database and 376.7 ps after the ECO's full route.
+  The route added a third to its slew, so a repair that keeps 10% below the
+  limit cannot hold it. Only 52 pins of the block were above 240 ps before
+  the route.
+- The session read the worst setup path at +5.5 ps on that database, while
+  sign-off read the ECO's result at -17.3 ps. The three hold buffers that the
+  FF session had added in run 013 sat on the failing path.
+
+The func_SS session now swaps the LVT cells of every path within the 30 ps
+setup margin to their SLVT twins through the database, which keeps the
+footprint and needs no resizer (whose moves crash in these sessions), and
+buffers the far loads of any net above 75% of the slew limit::
+
+    func_SS start          setup     5.5  hold    10.9
+    func_SS hold buffers removed from setup misses: 35
+    func_SS cells swapped to SLVT on setup paths: 526
+    func_SS swapped        setup    30.2  hold    10.9
+    func_SS cells added 16 design, 0 hold
+    func_FF cells added 0 design, 2 hold
+    shift_FF cells added 0 design, 72 hold
+    route violations 0, unrouted nets 0
+
+The final report also moved to one mode and corner a session. With SS and
+FF loaded together it had read func hold at -111 ps at FF, where sign-off
+reads +5.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 013
+     - run 014
+   * - setup, func, SS
+     - -17.3 ps (1 endpoint)
+     - +17.8 ps
+   * - slew over 320 ps, SS
+     - 20 pins (376.7 ps)
+     - none
+   * - hold, func, SS / FF
+     - +21.4 / +4.2 ps
+     - +18.8 / +5.1 ps
+   * - hold, shift, SS / TT / FF
+     - +12.6 / +13.1 / +4.2 ps
+     - +5.3 / +0.2 / -2.9 ps
+   * - SLVT share
+     - 1.24%
+     - 1.70%
+   * - hold-fix share
+     - 1.94% (3,854 cells)
+     - 1.93% (3,830 cells)
+
+The one miss left is hold in shift at FF, -2.9 ps from ``s_axis_tuser[0]``
+to ``u_capture.marked`` (port, port buffer, one AND3). The ECO's shift SS
+session had read that endpoint above +18.6 ps, so the full route took about
+13 ps from it, against less than 1 ps on every func hold path. The sign-off
+verdict was ``SIGNOFF FAIL``, with slack (that path, and the setup row in
+signoff/pending that nothing failed under), electrical (the slew row) and
+record. Project checks passed 12 of 12. Hold cells by class (hold_classes)::
+
+    class             cells  area um2   share     eco  repair   route
+    scan-chain hop      665     48.48   0.33%      61     552      52
+    cfg to dsp          530     38.64   0.27%       0     519      11
+    dsp to cfg            2      0.15   0.00%       2       0       0
+    mac crossing       1172     85.44   0.59%       1    1171       0
+    ports               852     62.11   0.43%       1     850       1
+    other               609     44.40   0.31%      10     593       6
+    total              3830    279.21   1.93%      75    3685      70
+
+The next run keeps a 20 ps hold margin in the ECO's shift sessions, and the
+hold sessions leave alone the nets of every path within 60 ps of setup at SS,
+so that no hold buffer lands on a path like run 013's.
