@@ -84,3 +84,12 @@ from = ["cfg_rst_n", "dsp_rst_n"]
 to = ["u_clocks.u_joint_sync.channel[*].u_first"]
 modes = ["func"]
 reason = "the joint reset (both low), synchronized into dsp_clk to clear the divider once on release"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/masbate_cfo.lef"
+built = "build/masbate_cfo/views/masbate_cfo.lef"
+
+[[rebuilt]]
+committed = "views/masbate_cfo_*.lib"
+built = "build/masbate_cfo/views/masbate_cfo_*.lib"
