@@ -12,11 +12,10 @@ mode (``func``) and a scan-shift mode (``shift``), each at SS, TT and FF.
 Function, ports and registers are given in the Masbate-CFO specification and
 the Masbate-CFO interface.
 
-The block is not signed off yet. Run 013 is the latest complete run, and
-every figure below that depends on a run is taken from it and marked with it.
-Apart from the pin tables, those figures stand in one table (Figures of run
-013) so that the final run's figures can replace them. Two misses are still
-open (see Open items).
+The figures that depend on a run are marked with it. The pin tables and
+the figures table come from run 013, whose layout differs from the release
+run 016 only in the ECO stage's cells. The release record gives the sign-off
+figures of run 016, which replace run 013's where both are given.
 
 Coordinates are in um in the block's own frame, with the origin at the lower
 left corner of the die as drawn.
@@ -723,48 +722,53 @@ files are committed under ``views/``:
    * - SDC
      - one file for ``func`` and one for ``shift``
 
-The Liberty model has known limits for a block whose cfg_clk is divided
-inside. Liberty cannot declare a clock made inside the cell, so
-``cfg_clk_out`` is an output pin with an arc from ``dsp_clk``, and the chip's
-constraints declare the generated clock on it again. The AXI4-Lite pins'
-checks can only be related to a clock input pin of the model, which is
-``dsp_clk``. A timer will then take the next dsp_clk edge after a
-``cfg_clk_out`` launch as the capture edge, one dsp period instead of the cfg
-period, unless the chip's constraints give those pins a multicycle path of
-two. Which dsp_clk edges carry a cfg edge follows from the joint reset and is
-not in the model. In ``shift`` the same pin carries scan_clk through the cfg
-mux, which needs the model of that mode. This paragraph will be completed
-with the model's comparison against the block's own sign-off once the views
-of the final run are built.
+The views are written from the final database, each in an OpenROAD session
+of its own, so that no corner's clock latency leaks into another's model. The
+abstract covers every layer that the block uses over the whole die and opens
+the keep-out again on M1 to M4 and the device layers. The SDCs are the
+block's constraints as read on the final database and written out in full,
+with the port budgets resolved to numbers, so that the chip reads them
+without any file of the block's flow.
+
+The timing models are written from the ``func`` constraints with no driving
+cell on the clock ports, because that cell's delay would otherwise enter
+every arc. Liberty cannot describe a clock made inside the cell, and the
+model writer relates arcs only to clocks that enter at a port, so it gave
+the AXI4-Lite pins no arcs at all. The view script therefore measures their
+setup, hold and clock-to-output arcs itself against ``dsp_clk``, counted from
+the dsp edge that raises cfg_clk, and gives ``cfg_clk_out`` an arc from
+``dsp_clk`` (the divider). It checks its own measurement against the writer
+on a West and an East pin, which must agree within 0.5 ps. A chip that uses
+the models must:
+
+- declare ``cfg_clk_out`` as a clock generated on the block's pin, divided
+  by two from ``dsp_clk``;
+- time the AXI4-Lite pins with a multicycle path of two for setup and one
+  for hold between ``cfg_clk_out`` and ``dsp_clk`` (``-end`` for inputs,
+  ``-start`` for outputs), since a timer would otherwise capture on the next
+  dsp edge;
+- take the divider's phase from the joint reset (Clocks), which the model
+  cannot state;
+- set the port budgets from the clock arrivals at the block's port registers
+  (figures table), since the block's budgets count from that mean arrival.
+
+The models carry no on-chip derate on their check arcs, and a chip cannot
+add the block's 5% back. A small top over the models, with the block's own
+budgets, read input setup up to 26.6 ps better at SS and input hold up to
+25.1 ps better at FF than the block's flat timing (views check, run 013's
+database), and the AXI4-Lite pins read up to 23 ps worse, since the top
+loses the common clock path pessimism removal. The fast model is a hold
+view: its clock-to-output arcs take the shortest path, so it is optimistic
+for setup at FF. The models cover ``func`` only. ``shift``, ``scan_in`` and
+the resets are timed by the block's SDCs and netlist, not by the models.
+Flat timing of the block's netlist and SPEF at the chip is the reference
+where these limits matter.
 
 Open items
 ----------
 
-- Setup in ``func`` at SS misses by 17.3 ps on one West port endpoint
-  (run 013). The path from ``s_axis_tuser[2]`` to
-  ``u_capture.slot_equal[3]`` still holds 9 hold buffers from the repair at
-  FF. The ECO's removal of hold buffers on setup-critical paths read only the
-  first 1,000 paths of the group. The search is widened in commit 6e8a1a3,
-  which has not been run. Until it closes, the West inputs meet the block's
-  timing at SS only if they arrive 17.3 ps inside their 425 ps budget.
-- Slew on one internal net (``net11731``, 22 loads): 20 pins over the limit
-  at SS (run 013). It met the limit in run 011 and went over after the ECO
-  stage's full route, which no later session repairs.
-- The ECO stage routes the whole block again after its repairs and repairs no
-  setup, so setup keeps the 30 ps margin from before routing (Closure runs,
-  ECO stage).
-- The sign-off record still holds run 008's figures until a run passes and
-  is recorded.
-- In ``shift`` about 1,700 hold cells sit on functional paths, because the
-  kit's scan flop keeps its D checks with SE held at 1. A false hold path to
-  the D pins in ``shift``, with a proof like the one for SI in ``func``,
-  would free them. It is not made.
-- The cfg leaves land about 48 ps after the mean dsp leaf at SS. The reason
-  to keep them there is given in Closure runs, Run 011.
-- The static drop is fed at every M9 strap. Feed points at the chip's real
-  bumps are not configured.
-- Capture in test mode and the transitions of ``scan_en`` are not covered by
-  sign-off (see Scan test).
-- Size: the requirements estimated 50,000 placed cells, and two engines, the
-  smallest legal count, place about 115,000 (Masbate-CFO specification, Cell
-  budget).
+The open items of release 1.0 are listed with their reasons in the release
+record (Known open items). Those that concern the chip are the timing
+models' missing derate on check arcs, the static drop fed at every M9 strap
+rather than at the chip's bumps, and capture in test mode, which is not
+timed.

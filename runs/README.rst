@@ -163,7 +163,27 @@ hold over both modes and all corners).
      - 0
      - 14,480
      - 115,059
+   * - 015
+     - commit 65cb52f
+     - sign-off, stopped after timing and layout
+     - +15.8
+     - 0
+     - -1.9 (func, FF)
+     - 0
+     - 0
+     - 14,884
+     - 120,609
+   * - 016
+     - commits 962932d and 219b9cd, empty build folder
+     - GDS, views and sign-off
+     - +13.4
+     - 0
+     - +6.2 (func, FF)
+     - 0
+     - 0
+     - 14,897
+     - 120,784
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 013 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of the sign-off
+008 in ``second_pass.rst``, 009 to 016 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of the sign-off
 run of run 008, recorded with ``signoff run --record``.

@@ -531,3 +531,86 @@ record. Project checks passed 12 of 12. Hold cells by class (hold_classes)::
 The next run keeps a 20 ps hold margin in the ECO's shift sessions, and the
 hold sessions leave alone the nets of every path within 60 ps of setup at SS,
 so that no hold buffer lands on a path like run 013's.
+
+Run 015: wider shift hold margin, setup nets kept from hold repair
+------------------------------------------------------------------
+
+Commit 65cb52f from the ECO stage, in the same build folder. The hold
+sessions kept the 1,710 nets of every path within 60 ps of setup at SS as
+dont_touch, and the shift sessions repaired hold to 20 ps::
+
+    func_SS nets on setup paths kept from hold repair: 1710
+    func_FF cells added 0 design, 2 hold
+    shift_SS repaired      setup   867.5  hold    20.2
+    shift_FF start         setup   901.0  hold     4.7
+    shift_FF repaired      setup   901.0  hold    12.8
+    shift_FF cells added 0 design, 5621 hold
+    shift_FF nets to route 11018
+
+The wider margin reached most of the scan chains, so the FF session added
+5,621 cells and the route then re-routed 11,018 more nets than in run 014.
+Sign-off (stopped after the timing, electrical and layout checks) read:
+
+- setup in func at SS +15.8 ps, and no slew over the limit;
+- hold in shift +11.8 ps at SS and +12.6 ps at FF, so the shift miss of run
+  014 was mended;
+- hold in func -1.4 ps at SS and -1.9 ps at FF on one endpoint,
+  ``u_status.read_value[30]`` to ``s_axil_rdata[30]``, a dsp to cfg
+  register-port path. The func FF session had left every func path at +5.2
+  ps or more, so the route took at least 7 ps from it, against less than
+  1 ps in run 014, when it re-routed far fewer nets.
+
+The flow's own final report read the same two func figures (-1.4 and -1.9
+ps), so the miss is on the wires, not in the extraction. The ECO now keeps
+15 ps of hold margin in func as well (commit 219b9cd). The placed cell count
+rose from 115,059 to 120,609.
+
+Run 016: the release run, from an empty build folder
+----------------------------------------------------
+
+``make signoff THREADS=8`` on a clean checkout with an empty build folder.
+The stages up to routing ran at commit 962932d in 41 minutes, and their ECO
+session logs matched run 015's to the figure (``func_SS start setup 5.5
+hold 10.9``), so the flow repeats exactly at a pinned thread count. The run
+was then stopped as the ECO stage started, the checkout moved to commit
+219b9cd (the 15 ps func hold margin), and make went on from the ECO stage in
+73 minutes::
+
+    func_FF repaired       setup   216.7  hold    15.0
+    func_FF cells added 0 design, 247 hold
+    shift_FF cells added 0 design, 5549 hold
+    route violations 0, unrouted nets 0
+
+Sign-off read setup +13.4 ps and hold +6.2 ps at worst, with no slew miss,
+and failed only on the stale pending rows and the record. The views check
+passed with its spoiled case failing. The project checks passed 13 of 14:
+``hold_classes`` stopped on ``hold22454``, a hold buffer between the
+divider's QN and its own D, which its tracer cannot place in a clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 014
+     - run 015
+     - run 016
+   * - setup, func, SS
+     - +17.8 ps
+     - +15.8 ps
+     - +13.4 ps
+   * - hold, func, SS / FF
+     - +18.8 / +5.1 ps
+     - -1.4 / -1.9 ps
+     - +17.6 / +6.2 ps
+   * - hold, shift, SS / FF
+     - +5.3 / -2.9 ps
+     - +11.8 / +12.6 ps
+     - +23.3 / +11.9 ps
+   * - hold-fix share
+     - 1.93%
+     - not measured
+     - 4.68% (9,555 cells)
+   * - placed cells
+     - 115,059
+     - 120,609
+     - 120,784
