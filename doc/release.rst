@@ -24,11 +24,13 @@ SS and slew), and the record, which still held run 008's figures. The rows
 were removed and the views of run 016 committed (commit 2067b3c). A sign-off
 run with ``--record`` on run 016's database then gave::
 
-    VERDICT
+    SIGNOFF PASS masbate_cfo: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
-``signoff run --release`` would not run in the same run as ``--record``
-("CI and releases compare figures with the record; write it in a run of
-your own"), and was not run on the recorded database in this release.
+Lock and record were not applicable there: the run's checkout had no locked
+limits beside it to compare, and the record was being written. ``signoff run
+--release`` refused to run together with ``--record`` ("CI and releases
+compare figures with the record; write it in a run of your own"), so it runs
+on the recorded database in a run of its own (runs/closure.rst, run 016).
 
 Figures of run 016
 ------------------

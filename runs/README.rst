@@ -185,5 +185,4 @@ hold over both modes and all corners).
      - 120,784
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 016 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of the sign-off
-run of run 008, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 016 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of run 016, recorded with ``signoff run --record``.

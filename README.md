@@ -21,8 +21,9 @@ folder on a clean checkout: commit 962932d up to the route stage, then commit
 to the views, sign-off and project checks. Its sign-off run failed only on
 the two rows of `signoff/pending` that nothing failed under any more and on
 the record of run 008's figures. The rows were removed, the views of run 016
-committed, and `signoff run --record` on run 016's database gave the verdict
-in doc/release.rst. The project checks passed 13 of 14: the hold-cell class
+committed, and `signoff run --record` on run 016's database gave
+`SIGNOFF PASS masbate_cfo: 28 passed; not applicable: lock, frozen, antenna,
+levels, faults, record` (doc/release.rst). The project checks passed 13 of 14: the hold-cell class
 check stops on one hold buffer on the divider's own feedback loop, which it
 cannot trace (Open items). The figures below are from run 016
 (`runs/closure.rst`).
