@@ -29,8 +29,11 @@ run with ``--record`` on run 016's database then gave::
 Lock and record were not applicable there: the run's checkout had no locked
 limits beside it to compare, and the record was being written. ``signoff run
 --release`` refused to run together with ``--record`` ("CI and releases
-compare figures with the record; write it in a run of your own"), so it runs
-on the recorded database in a run of its own (runs/closure.rst, run 016).
+compare figures with the record; write it in a run of your own"), so it was
+started on the recorded database in a run of its own (commit 91ad3ef). That
+run had not ended when this record was written: every check that had
+reported by then passed, and DRC had not reported. Its verdict is not part of
+this release record.
 
 Figures of run 016
 ------------------
