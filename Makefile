@@ -142,7 +142,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.stamp
 # is missing. The kit has one extraction rule set, so each corner's parasitics are the same extraction.
 .PHONY: views
 VIEW_DIR := $(BUILD_DIR)/views
-VIEW_STEPS := lef sdc_func sdc_shift lib_SS lib_TT lib_FF
+VIEW_STEPS := lef sdc_func sdc_shift model_SS model_TT model_FF lib_SS lib_TT lib_FF
 FINAL_FILES := $(addprefix $(BUILD_DIR)/,final.odb final.v final_power.v final.spef final.gds)
 
 $(BUILD_DIR)/views.stamp: FORCE

@@ -226,6 +226,7 @@ proc trace_starts {net} {
 
 # CLASSES
 set class_names {
+    clocks    "clock generator"
     chain     "scan-chain hop"
     sram      "SRAM inputs"
     cfg_dsp   "cfg to dsp"
@@ -290,6 +291,20 @@ proc classify {starts ends} {
         }
     }
 
+    # The divider and the joint reset release run on the dsp trunk ahead of the balanced trees, and
+    # the divider's output is the cfg clock itself, so a cell that only they drive fits no domain
+    # pair. Such a cell can drive the cfg tree's root as well as the divider's own D.
+    set generator 1
+    foreach point $starts {
+        lassign $point kind name
+        if {$kind ne "register" || ![string match u_clocks.* $name]} {
+            set generator 0
+        }
+    }
+    if {$generator} {
+        return clocks
+    }
+
     set start_domains {}
     set end_domains {}
     foreach start $starts {
@@ -315,6 +330,34 @@ proc classify {starts ends} {
         }
     }
     return other
+}
+
+# SPOILED INPUT
+# HOLD_SPOIL=1 takes the clock off one register that a listed hold cell drives, in memory only, so
+# that cell cannot be classified and the check must fail.
+if {[info exists ::env(HOLD_SPOIL)] && $::env(HOLD_SPOIL) eq "1"} {
+    set spoiled ""
+    foreach name $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm Y] eq "NULL" || [[$inst findITerm Y] getNet] eq "NULL"} {
+            continue
+        }
+        foreach end [trace_ends [[$inst findITerm Y] getNet]] {
+            lassign $end kind register
+            if {$kind eq "register" && ![string match u_clocks.* $register]} {
+                [clock_pin [$block findInst $register]] disconnect
+                set spoiled "$register, driven through $name"
+                break
+            }
+        }
+        if {$spoiled ne ""} {
+            break
+        }
+    }
+    if {$spoiled eq ""} {
+        error "no register to spoil"
+    }
+    puts "spoiled: no clock on $spoiled"
 }
 
 set counts {}

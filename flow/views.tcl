@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # One session a view: the abstract, the SDC of each mode, and the timing model of each corner. With
 # several corners loaded, the fast model gets the slow clock-to-output and hides hold at the top.
-set steps {lef sdc_func sdc_shift lib_SS lib_TT lib_FF}
+set steps {lef sdc_func sdc_shift model_SS model_TT model_FF lib_SS lib_TT lib_FF}
 set step [expr {[info exists ::env(VIEWS_STEP)] ? $::env(VIEWS_STEP) : ""}]
 if {$step ni $steps} {
     error "VIEWS_STEP must be one of $steps"
@@ -148,115 +148,124 @@ if {[string match sdc_* $step]} {
 }
 
 # TIMING MODELS
-# The model is read from the final netlist and parasitics at one corner, under the functional
-# constraints with three changes. The clock ports carry no driving cell, since its delay would enter
-# every arc. The port budgets go, since the model has none. The forwarded clock is no clock here, since
-# the writer would give its port arcs from itself.
-set corner [string range $step 4 end]
+# The writer gives each model its pins, capacitances and clock-tree arcs. It reads the block with the
+# functional constraints less the port budgets, less the forwarded clock (the writer would relate that
+# port's arcs to itself), and less the clock ports' driving cell, whose delay would enter every arc.
+set corner [lindex [split $step _] end]
 read_kit_libs $repair_vts $corner
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 
 set clock_ports {dsp_clk mac_clk scan_clk}
 set text {}
+set forwarded {}
+set clock_drives {}
+set derates {}
 foreach line [split [read_text $view_dir/${design}_func.sdc] "\n"] {
-    if {[regexp {^set_(input|output)_delay } $line] || [regexp {(-name |get_clocks \{|^set_clock_uncertainty .* )cfg_clk_out\M} $line]} {
+    if {[regexp {^set_(input|output)_delay } $line]} {
+        continue
+    }
+    if {[regexp {^create_generated_clock .*-name cfg_clk_out\M} $line]} {
+        lappend forwarded $line
+        continue
+    }
+    if {[regexp {(-name |get_clocks \{|^set_clock_uncertainty .* )cfg_clk_out\M} $line]} {
         continue
     }
     if {[regexp {^set_driving_cell .*\[get_ports \{(\S+)\}\]$} $line -> port] && $port in $clock_ports} {
+        lappend clock_drives $line
         continue
     }
+    if {[regexp {^set_timing_derate } $line]} {
+        lappend derates $line
+    }
     lappend text $line
+}
+if {[llength $forwarded] != 1 || [llength $clock_drives] != [llength $clock_ports] || [llength $derates] < 2} {
+    error "the functional constraints give [llength $forwarded] forwarded clocks, [llength $clock_drives] clock drives, [llength $derates] derates"
 }
 set model_sdc $build_dir/views_model_$corner.sdc
 write_text $model_sdc [join $text \n]
 read_sdc $model_sdc
 
-set library $view_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $library
+# The writer runs in a session of its own, since the timing it leaves behind is not the block's: an
+# output's arrival read after it came out 9.6 ps early at SS on run 017 (m_axis_tuser[13]).
+set writer_model $build_dir/views_writer_$corner.lib
+if {$step eq "model_$corner"} {
+    write_timing_model -library_name ${design}_$corner -cell_name $design $writer_model
+    exit
+}
+set model [read_text $writer_model]
 
-# AXI4-LITE ARCS
-# The registers behind the AXI4-Lite ports run on cfg_clk, which the divider makes inside the block,
-# and the model writer gives arcs only to clocks that start at a port. Those ports therefore get arcs
-# to dsp_clk from here: setup and hold on the inputs, and clock-to-output on the outputs and on
-# cfg_clk_out, each counted from the dsp_clk edge that raises cfg_clk. A top must time them with a
-# multicycle of two dsp cycles for setup and one for hold. The writer's own arcs carry no derate and no
-# uncertainty, so both are taken off here, and the West and East ports are measured the same way to
-# show that these arcs follow the writer's.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$macro_master]
-set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$macro_master]
+# MEASURED ARCS
+# The writer leaves out the on-chip derate, which a top then applies to delay arcs but never to
+# setup and hold arcs, and it relates nothing to the forwarded clock. So every port arc of the
+# timed groups is measured here on the block itself, with the clock ports driven as in sign-off:
+# - Setup and hold arcs carry the block's derate, its common path pessimism removal and the data
+#   port's drive, each counted from the clock pin, so that a top with the block's own budgets,
+#   derate and uncertainty reads the block's flat slack.
+# - Clock-to-output arcs are nominal, since the top derates them. The late model takes the longest
+#   path and the early model the shortest, so a top reads both (read_liberty -max and -min).
+# The uncertainty stays out of every arc, since the top applies its own.
+foreach line $clock_drives {
+    eval $line
+}
 set_clock_uncertainty 0 [all_clocks]
 set dsp_period [get_property [get_clocks dsp_clk] period]
 
+set west_inputs [port_names [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid}]]
+set grant_inputs [port_names [get_ports {mac_grant_data* mac_grant_valid}]]
 set axil_inputs [port_names [get_ports -filter "direction == input" s_axil_*]]
+set dsp_outputs [port_names [get_ports {s_axis_tready m_axis_* scan_out*}]]
+set mac_outputs {mac_grant_ready}
 set axil_outputs [concat [port_names [get_ports -filter "direction == output" s_axil_*]] cfg_clk_out]
-set west_probe {s_axis_tdata[0]}
-set east_probe {m_axis_tdata[0]}
-set_input_delay 0 -clock dsp_clk [get_ports [concat $axil_inputs [list $west_probe]]]
-set_output_delay 0 -clock dsp_clk [get_ports [concat $axil_outputs [list $east_probe]]]
 
-# A launch at one dsp edge is captured by cfg_clk one dsp cycle later, and a cfg_clk launch by dsp_clk
-# one dsp cycle later, so each figure is the dsp period less the slack. Hold is checked at the same
-# edge. A fall of cfg_clk_out is counted from the edge after the one that raised it.
-proc input_margins {port} {
-    global dsp_period
-    if {![llength [find_timing_paths -from [get_ports $port] -path_delay min_max]]} {
+# One row of a path report: the delay and the time of the point whose name and edge match
+proc report_row {text name edge} {
+    set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
+    if {![regexp "\n\\s+(\[-0-9.\]+)\\s+(\[-0-9.\]+) $mark [string map {[ \\[ ] \\]} $name] \\(in\\)" $text -> delay time]} {
         return {}
     }
-    set margins {}
-    foreach edge {rise fall} {
-        set setup [get_property [get_ports $port] slack_max_$edge]
-        set hold [get_property [get_ports $port] slack_min_$edge]
-        dict set margins setup $edge [expr {$dsp_period - $setup}]
-        dict set margins hold $edge [expr {-$hold}]
-    }
-    return $margins
+    return [list $delay $time]
 }
 
-proc output_delay {port edge} {
-    global dsp_period
-    return [expr {$dsp_period - [get_property [get_ports $port] slack_max_$edge]}]
+# The delay of a clock port's driving cell at the launch of a path to an output: late on the longest
+# path and early on the shortest
+proc clock_drive {clock port side} {
+    sta::redirect_string_begin
+    report_checks -to [get_ports $port] -path_delay $side -format full_clock_expanded -digits 4
+    set text [sta::redirect_string_end]
+    set row [report_row $text $clock rise]
+    if {$row eq ""} {
+        error "no $side path to $port shows the drive of $clock"
+    }
+    return [lindex $row 0]
 }
 
-set model [read_text $library]
-if {![regexp {lu_table_template\(template_1\)\s*\{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\)} \
-        $model -> index]} {
-    error "no load template in $library"
-}
-set loads [lmap value [split $index ,] {string trim $value}]
-
-# Outputs tied off in the block (bit 0 of each response) have no path and get no arc.
-set constant_outputs {}
-foreach port $axil_outputs {
-    if {![llength [find_timing_paths -to [get_ports $port] -path_delay max]]} {
-        lappend constant_outputs $port
+# The drive delay and the arrival at an input port (launch clock, budget and drive) on its worst path
+# of one edge
+proc port_row {port edge side} {
+    sta::redirect_string_begin
+    report_checks -${edge}_from [get_ports $port] -path_delay $side -format full_clock_expanded -digits 4
+    set text [sta::redirect_string_end]
+    set row [report_row $text $port $edge]
+    if {$row eq ""} {
+        error "no $side path from $port at a $edge edge"
     }
-}
-if {"cfg_clk_out" in $constant_outputs} {
-    error "cfg_clk_out has no path from dsp_clk"
-}
-set axil_outputs [lmap port $axil_outputs {expr {$port in $constant_outputs ? [continue] : $port}}]
-set tables {}
-foreach load $loads {
-    set_load -pin_load $load [get_ports [concat $axil_outputs [list $east_probe]]]
-    foreach port [concat $axil_outputs [list $east_probe]] {
-        foreach edge {rise fall} {
-            dict lappend tables $port/cell_$edge [output_delay $port $edge]
-            dict lappend tables $port/${edge}_transition [get_property [get_ports $port] slew_max_$edge]
-        }
-    }
+    return $row
 }
 
 proc values {numbers} {
     return [join [lmap value $numbers {format %.5f $value}] ,]
 }
 
-proc check_groups {margins} {
+proc check_groups {clock margins} {
     set groups {}
     foreach {side type} {setup setup_rising hold hold_rising} {
-        append groups "      timing() {\n        related_pin : \"dsp_clk\";\n        timing_type : $type;\n"
+        if {![dict exists $margins $side]} {
+            continue
+        }
+        append groups "      timing() {\n        related_pin : \"$clock\";\n        timing_type : $type;\n"
         foreach edge {rise fall} {
             append groups "        ${edge}_constraint(scalar) {\n          values(\"[values [dict get $margins $side $edge]]\");\n        }\n"
         }
@@ -265,9 +274,8 @@ proc check_groups {margins} {
     return $groups
 }
 
-proc delay_groups {tables port} {
-    global index
-    set groups "      timing() {\n        related_pin : \"dsp_clk\";\n        timing_type : rising_edge;\n"
+proc delay_groups {clock tables port index} {
+    set groups "      timing() {\n        related_pin : \"$clock\";\n        timing_type : rising_edge;\n"
     foreach edge {rise fall} {
         foreach kind [list cell_$edge ${edge}_transition] {
             append groups "        $kind\(template_1) {\n          index_1(\"$index\");\n"
@@ -278,7 +286,8 @@ proc delay_groups {tables port} {
     return $groups
 }
 
-proc pin_body {model port} {
+# A pin's text, without its timing groups
+proc pin_range {model port} {
     set start [string first "pin(\"$port\") \{" $model]
     if {$start < 0} {
         error "no pin $port in the model"
@@ -287,116 +296,283 @@ proc pin_body {model port} {
     return [list $start $end]
 }
 
-# The writer's figures for the probes, against the same figures measured here
-proc writer_figures {model port kind} {
-    lassign [pin_body $model $port] start end
-    set body [string range $model $start $end]
-    if {![regexp "timing_type : $kind;(.*?)\n      \}" $body -> group]} {
-        error "no $kind arc on $port in the model"
+proc bare_pin {model port} {
+    lassign [pin_range $model $port] start end
+    set lines {}
+    set inside 0
+    foreach line [split [string range $model $start [expr {$end - 1}]] "\n"] {
+        if {[regexp {^      timing\(\) \{} $line]} {
+            set inside 1
+        } elseif {$inside && $line eq "      \}"} {
+            set inside 0
+            continue
+        }
+        if {!$inside} {
+            lappend lines $line
+        }
     }
-    return [lmap {name numbers} [regexp -all -inline {values\("([^"]+)"\)} $group] {set numbers}]
+    return [join $lines "\n"]
 }
 
-set probe_margins [input_margins $west_probe]
-foreach {side kind} {setup setup_rising hold hold_rising} {
-    lassign [writer_figures $model $west_probe $kind] rise fall
-    foreach {edge figure} [list rise $rise fall $fall] {
-        if {abs($figure - [dict get $probe_margins $side $edge]) > 0.5} {
-            error "$west_probe $side $edge: the writer gives $figure ps, measured [dict get $probe_margins $side $edge] ps"
+if {![regexp {lu_table_template\(template_1\)\s*\{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\)} \
+        $model -> index]} {
+    error "no load template in the model"
+}
+set loads [lmap value [split $index ,] {string trim $value}]
+
+# CLOCK-TO-OUTPUT
+# Under the block's derate, at the loads of the block's constraints, the longest and the shortest
+# arrival at each output and edge. The AXI4-Lite outputs and cfg_clk_out are related to the dsp_clk
+# edge that raises cfg_clk, and a dsp edge captures them one period later (a top times them with a
+# multicycle, see the integration notes).
+set_output_delay 0 -clock dsp_clk [get_ports [concat $dsp_outputs $axil_outputs]]
+set_output_delay 0 -clock mac_clk [get_ports $mac_outputs]
+set_input_delay 0 -clock dsp_clk [get_ports $west_inputs]
+set_input_delay 0 -clock mac_clk [get_ports $grant_inputs]
+
+set derate {}
+foreach line $derates {
+    if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side value]} {
+        dict set derate $side $value
+    }
+}
+if {[dict size $derate] != 2} {
+    error "no plain early and late derate in the functional constraints"
+}
+set sign_off_loads {}
+foreach line $text {
+    if {[regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
+        dict set sign_off_loads $port $load
+    }
+}
+
+set related {}
+foreach port [concat $dsp_outputs $axil_outputs] {
+    dict set related $port dsp_clk
+}
+foreach port $mac_outputs {
+    dict set related $port mac_clk
+}
+set constant_outputs {}
+foreach port [dict keys $related] {
+    if {![llength [find_timing_paths -to [get_ports $port] -path_delay max]]} {
+        lappend constant_outputs $port
+        dict unset related $port
+    } elseif {![dict exists $sign_off_loads $port]} {
+        error "the functional constraints give $port no load"
+    }
+}
+if {"cfg_clk_out" in $constant_outputs} {
+    error "cfg_clk_out has no path from dsp_clk"
+}
+
+set arrivals {}
+dict for {port clock} $related {
+    set period [get_property [get_clocks $clock] period]
+    foreach edge {rise fall} {
+        dict set arrivals $port max $edge [expr {$period - [get_property [get_ports $port] slack_max_$edge]}]
+        dict set arrivals $port min $edge [get_property [get_ports $port] slack_min_$edge]
+    }
+}
+
+# The writer gives no table to the AXI4-Lite outputs and cfg_clk_out. Theirs are swept here over the
+# template's loads for their shape and transitions only, since a load set on a port with parasitics
+# replaces the port net's own capacitance here, while the block's figures above keep it.
+set swept {}
+foreach load $loads {
+    set_load -pin_load $load [get_ports $axil_outputs]
+    foreach port $axil_outputs {
+        if {![dict exists $related $port]} {
+            continue
+        }
+        foreach edge {rise fall} {
+            dict lappend swept $port/cell_$edge [expr {$dsp_period - [get_property [get_ports $port] slack_max_$edge]}]
+            dict lappend swept $port/${edge}_transition [get_property [get_ports $port] slew_max_$edge]
         }
     }
 }
-lassign [writer_figures $model $east_probe rising_edge] rise rise_slew fall fall_slew
-foreach {edge figures} [list rise $rise fall $fall] {
-    foreach figure [split $figures ,] measured [dict get $tables $east_probe/cell_$edge] {
-        if {abs($figure - $measured) > 0.5} {
-            error "$east_probe $edge: the writer gives $figure ps, measured $measured ps"
-        }
+foreach port $axil_outputs {
+    if {[dict exists $related $port]} {
+        set_load -pin_load [dict get $sign_off_loads $port] [get_ports $port]
     }
 }
 
-set added 0
+# SETUP AND HOLD
+# Under the block's derate, the slack and the worst arrival at each port and edge. The AXI4-Lite inputs
+# are launched by cfg_clk_out as in the block, which keeps the removal of the pessimism on the
+# divider's path that they share with their registers, and they are captured two dsp periods later.
+foreach line $derates {
+    eval $line
+}
+eval [lindex $forwarded 0]
+set_propagated_clock [get_clocks cfg_clk_out]
+set_clock_uncertainty 0 [all_clocks]
+set_input_delay 0 -clock cfg_clk_out [get_ports $axil_inputs]
+
+set measured {}
 set unread_inputs {}
-foreach port [concat $axil_inputs $axil_outputs] {
-    lassign [pin_body $model $port] start end
-    if {[string first "timing()" [string range $model $start $end]] >= 0} {
-        error "$port already has arcs in the model"
-    }
-    if {$port in $axil_inputs} {
-        set margins [input_margins $port]
-        if {$margins eq ""} {
+foreach {ports clock capture} [list $west_inputs dsp_clk $dsp_period $grant_inputs mac_clk \
+        [get_property [get_clocks mac_clk] period] $axil_inputs dsp_clk [expr {2 * $dsp_period}]] {
+    foreach port $ports {
+        if {![llength [find_timing_paths -from [get_ports $port] -path_delay min_max]]} {
             lappend unread_inputs $port
             continue
         }
-        set groups [check_groups $margins]
-    } else {
-        set groups [delay_groups $tables $port]
-    }
-    set model "[string range $model 0 $end]$groups[string range $model [expr {$end + 1}] end]"
-    incr added
-}
-puts "$added AXI4-Lite and forwarded clock pins given arcs to dsp_clk, none on [join [concat $constant_outputs $unread_inputs] {, }]"
-
-# HOLD VIEW
-# A clock-to-output arc holds one figure, and the writer takes the longest path. The fast model is the
-# top's hold view, so its arcs take the shortest path instead. With the longest, the top read 44 ps more
-# hold slack on mac_grant_ready than the block has.
-if {$corner eq "FF"} {
-    set related {}
-    foreach port [port_names [all_outputs]] {
-        lassign [pin_body $model $port] start end
-        set found [regexp -all -inline {related_pin : "(\w+)";\s*timing_type : rising_edge;} \
-            [string range $model $start $end]]
-        if {[llength $found] > 2} {
-            error "$port has clock-to-output arcs from more than one clock"
-        } elseif {[llength $found]} {
-            dict set related $port [lindex $found 1]
-            set_output_delay 0 -clock [lindex $found 1] [get_ports $port]
-        }
-    }
-    set shortest {}
-    foreach load $loads {
-        set_load -pin_load $load [get_ports [dict keys $related]]
-        foreach port [dict keys $related] {
-            foreach edge {rise fall} {
-                dict lappend shortest $port/cell_$edge [get_property [get_ports $port] slack_min_$edge]
-            }
-        }
-    }
-
-    # Where the figure falls with a larger load or passes the longest path, the hold check that
-    # bounds the port is not a plain launch at the same edge (the chains' last flops show it), so the
-    # port keeps the writer's longest path.
-    set kept {}
-    foreach port [dict keys $related] {
+        dict set measured $port clock $clock
+        dict set measured $port capture $capture
         foreach edge {rise fall} {
-            set previous -1e9
-            set longest [split [lindex [writer_figures $model $port rising_edge] [expr {$edge eq "rise" ? 0 : 2}]] ,]
-            foreach figure [dict get $shortest $port/cell_$edge] limit $longest {
-                if {$figure < $previous || $figure > $limit + 0.5} {
-                    dict set kept $port 1
-                }
-                set previous $figure
+            foreach side {max min} {
+                dict set measured $port $side $edge slack [get_property [get_ports $port] slack_${side}_$edge]
+                dict set measured $port $side $edge row [port_row $port $edge $side]
             }
         }
     }
-    foreach port [dict keys $kept] {
-        dict unset related $port
-    }
-
-    foreach port [dict keys $related] {
-        foreach edge {rise fall} {
-            lassign [pin_body $model $port] start end
-            set table [string first "cell_$edge\(template_1)" $model $start]
-            set first [expr {[string first {values("} $model $table] + 8}]
-            set last [expr {[string first {")} $model $first] - 1}]
-            if {$table < 0 || $table > $end || $last > $end} {
-                error "no cell_$edge table on $port"
-            }
-            set model [string replace $model $first $last [values [dict get $shortest $port/cell_$edge]]]
-        }
-    }
-    puts "[dict size $related] clock-to-output arcs set to the shortest path, the longest kept on [join [dict keys $kept] {, }]"
 }
 
-write_text $library "/* $generator */\n$model"
+# LUMPED PINS
+# A top sees each pin as the model's lumped capacitance, while the block's port net has the resistance
+# of its wire, and the driving cell is slower into the net than into the lump (dsp_clk 27.1 against
+# 17.6 ps, s_axis_tuser[3] 60.7 against 25.0 ps at SS on run 017's routed database). Every port net of a timed
+# pin is therefore made a lump of the model's capacitance last, and its drive read again, so that each
+# arc counts from the pin as a top sees it and carries the difference, which lies in the block's own
+# wire.
+proc pin_capacitance {model port} {
+    lassign [pin_range $model $port] start end
+    if {![regexp {capacitance : ([0-9.]+);} [string range $model $start $end] -> capacitance]} {
+        error "no capacitance on $port in the model"
+    }
+    return $capacitance
+}
+foreach port [concat [dict keys $measured] dsp_clk mac_clk] {
+    sta::set_pi_model $port [pin_capacitance $model $port] 0 0
+}
+
+# The clock pins' drive is read in a small timer session of its own, a port driven as in sign-off into
+# the model pin's capacitance under the block's derate, since a lump set here on a clock net already
+# timed kept its slower late drive.
+set probe_dir $build_dir/views_drive_$corner
+file mkdir $probe_dir
+write_text $probe_dir/probe.v "module probe (input clock_in, output clock_out);\n  assign clock_out = clock_in;\nendmodule\n"
+set script "source $flow_dir/setup.tcl\nread_kit_libs \{$repair_vts\} $corner\nread_verilog $probe_dir/probe.v\nlink_design probe\n"
+append script "create_clock -name probe -period 1000 \[get_ports clock_in\]\n"
+append script "[lindex $clock_drives 0]\n"
+append script "[join $derates \n]\n"
+append script "set_input_delay 0 -clock probe \[get_ports clock_in\]\nset_output_delay 0 -clock probe \[get_ports clock_out\]\n"
+foreach clock {dsp_clk mac_clk} {
+    append script "set_load -pin_load [pin_capacitance $model $clock] \[get_ports clock_out\]\n"
+    append script "foreach side {min max} {\n"
+    append script "puts \"drive $clock \$side \[get_property \[get_ports clock_out\] slack_\${side}_rise\]\"}\n"
+}
+regsub {\[get_ports \{[a-z_]+\}\]$} [lindex $clock_drives 0] {[get_ports clock_in]} drive_line
+set script [string map [list [lindex $clock_drives 0] $drive_line] $script]
+write_text $probe_dir/probe.tcl $script
+set output [exec sta -no_init -no_splash -exit $probe_dir/probe.tcl 2>@1]
+set drives {}
+foreach {match clock side slack} [regexp -all -inline {drive (\w+) (min|max) ([-0-9.e]+)} $output] {
+    # The path is the drive alone: the hold slack is its early delay, and the setup slack the
+    # period less its late delay.
+    dict set drives $clock [expr {$side eq "min" ? "early" : "late"}] \
+        [expr {$side eq "min" ? $slack : 1000.0 - $slack}]
+}
+if {[dict size $drives] != 2} {
+    error "the drive session gave no figures: [string range $output end-400 end]"
+}
+puts "clock pin drives $drives"
+
+# Each arc is the capture edge less the port's arrival at the lump and the block's slack, with the
+# clock's drive into its lump added back, so that a top with the block's budgets, derate and
+# uncertainty reads the block's flat slack.
+# The AXI4-Lite inputs' launch (cfg_clk_out) and capture share the dsp_clk pin, so a top removes the
+# pessimism of its drive (late less early) once more, on top of the block's own removal that the
+# slacks above carry. Their arcs give it back.
+set margins {}
+dict for {port figures} $measured {
+    set clock [dict get $figures clock]
+    dict set figures shared [expr {$port in $axil_inputs ? [dict get $drives dsp_clk late] - [dict get $drives dsp_clk early] : 0.0}]
+    foreach edge {rise fall} {
+        foreach side {max min} {
+            lassign [dict get $figures $side $edge row] delay time
+            lassign [port_row $port $edge $side] lumped
+            dict set arrival $side [expr {$time - $delay + $lumped}]
+        }
+        dict set margins $port setup $edge [expr {[dict get $figures capture] - [dict get $arrival max] \
+            - [dict get $figures max $edge slack] + [dict get $drives $clock early] + [dict get $figures shared]}]
+        dict set margins $port hold $edge [expr {[dict get $arrival min] \
+            - [dict get $figures min $edge slack] - [dict get $drives $clock late] + [dict get $figures shared]}]
+    }
+    dict set margins $port clock $clock
+}
+
+# A clock-to-output arc is the block's arrival less the clock's drive into its lump, divided by the
+# derate that the top applies. Its table over load is the writer's, or the sweep above, moved to meet
+# that figure at the block's own load. A top looks the table up at that load plus the model pin's
+# own capacitance (the port net's wire), so that sum is where the two meet. Where the shortest arrival passes the longest, the hold check
+# that bounds the port is not a plain launch at the same edge, and the early model keeps the longest.
+proc table_at {index figures load} {
+    set loads [lmap value [split $index ,] {string trim $value}]
+    set figures [lmap value $figures {string trim $value}]
+    for {set i 0} {$i < [llength $loads] - 2 && $load > [lindex $loads [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $loads $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $figures $i [expr {$i + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+proc writer_tables {model port} {
+    lassign [pin_range $model $port] start end
+    set body [string range $model $start $end]
+    set tables {}
+    foreach kind {cell_rise rise_transition cell_fall fall_transition} {
+        if {![regexp "$kind\\(template_1\\) \\x7b\\s*index_1\\(\"\[^\"\]+\"\\);\\s*values\\(\"(\[^\"\]+)\"\\)" $body -> values]} {
+            return {}
+        }
+        dict set tables $kind [split $values ,]
+    }
+    return $tables
+}
+
+set late {}
+set early {}
+set kept {}
+dict for {port clock} $related {
+    set shape [writer_tables $model $port]
+    if {$shape eq ""} {
+        foreach kind {cell_rise rise_transition cell_fall fall_transition} {
+            dict set shape $kind [dict get $swept $port/$kind]
+        }
+    }
+    set load [expr {[dict get $sign_off_loads $port] + [pin_capacitance $model $port]}]
+    foreach edge {rise fall} {
+        set longest [expr {([dict get $arrivals $port max $edge] - [dict get $drives $clock late]) / [dict get $derate late]}]
+        set shortest [expr {([dict get $arrivals $port min $edge] - [dict get $drives $clock early]) / [dict get $derate early]}]
+        if {[dict get $arrivals $port min $edge] > [dict get $arrivals $port max $edge] + 0.5} {
+            set shortest $longest
+            dict set kept $port 1
+        }
+        set anchor [table_at $index [dict get $shape cell_$edge] $load]
+        dict set late $port/cell_$edge [lmap value [dict get $shape cell_$edge] {expr {$value - $anchor + $longest}}]
+        dict set early $port/cell_$edge [lmap value [dict get $shape cell_$edge] {expr {$value - $anchor + $shortest}}]
+        dict set late $port/${edge}_transition [dict get $shape ${edge}_transition]
+        dict set early $port/${edge}_transition [dict get $shape ${edge}_transition]
+    }
+}
+
+# BOTH MODELS
+# The pins of the timed groups get the arcs above, and every other pin keeps the writer's.
+foreach kind {late early} {
+    set text $model
+    foreach port [concat [dict keys $margins] [dict keys $related] $constant_outputs $unread_inputs] {
+        set body [bare_pin $text $port]
+        if {[dict exists $margins $port]} {
+            append body "\n[string trimright [check_groups [dict get $margins $port clock] [dict get $margins $port]] \n]"
+        } elseif {[dict exists $related $port]} {
+            append body "\n[string trimright [delay_groups [dict get $related $port] [set $kind] $port $index] \n]"
+        }
+        lassign [pin_range $text $port] start end
+        set text [string replace $text $start [expr {$end - 1}] $body]
+    }
+    set name [expr {$kind eq "late" ? "${design}_$corner" : "${design}_${corner}_early"}]
+    regsub {library\s*\(\s*\S+\s*\)} $text "library ($name)" text
+    set use [expr {$kind eq "late" ? "setup (read as the maximum library)" : "hold (read as the minimum library)"}]
+    write_text $view_dir/$name.lib "/* $generator */\n/* $kind view at $corner, for $use */\n$text"
+}
+puts "[dict size $margins] inputs and [dict size $related] outputs measured, [dict size $kept] outputs keep the longest path in the early model; no arcs on [join [concat $constant_outputs $unread_inputs] {, }]"

@@ -25,7 +25,7 @@ esac
 for tool in openroad python3; do
   command -v "$tool" > /dev/null || cannot_run "no $tool"
 done
-for file in $design.lef ${design}_{SS,TT,FF}.lib $design.v ${design}_power.v ${design}_func.sdc \
+for file in $design.lef ${design}_{SS,TT,FF}.lib ${design}_{SS,TT,FF}_early.lib $design.v ${design}_power.v ${design}_func.sdc \
     ${design}_{SS,FF}.spef; do
   [ -s "$views/$file" ] || cannot_run "no $views/$file"
 done
@@ -33,7 +33,8 @@ rm -rf "$out"
 mkdir -p "$out" "$build/reports"
 
 # SPOILED COPIES
-# One pin goes from the abstract, and the SS model's West valid setup arc is made 150 ps longer.
+# One pin goes from the abstract, and the SS model's West valid setup arc is made 20 ps shorter, which
+# makes the model optimistic.
 if [ $spoil -eq 1 ]; then
   spoiled=$build/views_spoiled
   rm -rf "$spoiled"
@@ -50,11 +51,13 @@ pin = re.search(r"  PIN m_axis_tdata\[0\]\n.*?  END m_axis_tdata\[0\]\n", lef, r
 open(f"{target}/masbate_cfo.lef", "w").write(lef[:pin.start()] + lef[pin.end():])
 lib = open(f"{source}/masbate_cfo_SS.lib").read()
 start = lib.index('pin("s_axis_tvalid")')
-arc = re.compile(r'(timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)')
+arc = re.compile(r'timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-\d.]+)"\);\s*\}\s*'
+                 r'fall_constraint\(scalar\) \{\s*values\("([-\d.]+)"\)')
 match = arc.search(lib, start)
-lib = lib[:match.start(2)] + f"{float(match[2]) + 150:.5f}" + lib[match.end(2):]
+for group in (2, 1):
+    lib = lib[:match.start(group)] + f"{float(match[group]) - 20:.5f}" + lib[match.end(group):]
 open(f"{target}/masbate_cfo_SS.lib", "w").write(lib)
-print("spoiled: LEF without m_axis_tdata[0], SS model with s_axis_tvalid setup +150 ps")
+print("spoiled: LEF without m_axis_tdata[0], SS model with s_axis_tvalid setup -20 ps")
 EOF
   views=$spoiled
   report=$build/reports/views_check_spoiled.txt

@@ -59,6 +59,11 @@ hold_classes_missing() {
   HOLD_CELLS=$list hold_classes
 }
 
+# A hold cell whose register has lost its clock, so the cell fits no class.
+hold_classes_unclassified() {
+  HOLD_SPOIL=1 hold_classes
+}
+
 # A check shown a known-bad input must fail on it (exit 1), not stop for want of a tool (exit 2).
 fails() {
   "$@"
@@ -74,6 +79,7 @@ step targets_catch_spoiled targets_catch_spoiled
 step fanout_nets fanout_nets
 step fanout_nets_catch_spoiled fails fanout_nets_spoiled
 step hold_classes_catch_missing fails hold_classes_missing
+step hold_classes_catch_unclassified fails hold_classes_unclassified
 step hold_classes hold_classes
 
 # HAND-OFF VIEWS

@@ -6,14 +6,9 @@ view_dir, out_dir, top_file, report = (Path(arg) for arg in sys.argv[1:5])
 design = "masbate_cfo"
 problems = []
 
-# Slack at the top over the model may differ from the block's flat timing as follows. The model's
-# setup and hold arcs carry no derate, since the writer cannot split the block's data path from its
-# capture clock, so a top reads an input up to 5% of that internal path better. The longest here is
-# about 600 ps at SS (a grant input's 500 ps and the mac tree), hence 30 ps. A path between the
-# forwarded clock and the AXI4-Lite ports loses the common clock path pessimism removal at the top
-# (38.5 ps at SS), and the clock ports' driving cell sees the model's pin capacitance in place of the
-# port's wire, hence 40 ps the other way.
-tolerance = {"optimistic": 30.0, "pessimistic": 40.0}
+# A port may read worse over the models than in the block, never better. Each slack is rounded to
+# 0.01 ps, so two of them can differ by 0.01 ps from rounding alone.
+optimism = 0.015
 
 
 def module_ports(path, module):
@@ -82,7 +77,7 @@ for corner in models:
             problems.append(f"{corner} model pin {name} is no port of the netlist")
         elif name in netlist and model[name] != netlist[name]:
             problems.append(f"{corner} model pin {name} is {model[name]}, the netlist's port {netlist[name]}")
-if listing.exists() and sorted(models) != ["FF", "SS", "TT"]:
+if listing.exists() and sorted(models) != ["FF", "FF_early", "SS", "SS_early", "TT", "TT_early"]:
     problems.append(f"models read: {sorted(models)}")
 
 top = module_ports(top_file, "masbate_top")
@@ -98,60 +93,66 @@ def slacks(path):
         return groups, ports
     for line in path.read_text().split("\n"):
         group = re.match(r"^slack (\w+) (max|min) (\S+)$", line)
-        port = re.match(r"^port (\w+) (\S+) (\S+)$", line)
+        port = re.match(r"^port (\w+) (max|min) (\S+) (\S+)$", line)
         if group:
-            groups[group[1]] = float(group[3])
+            groups[group[1], group[2]] = float(group[3])
         elif port:
-            ports[port[2]] = (port[1], float(port[3]))
+            ports[port[3], port[2]] = (port[1], float(port[4]))
         elif line.strip() and not line.startswith("arrival "):
             problems.append(f"{path.name}: unread line {line!r}")
     return groups, ports
 
 
-# Each port's slack is compared, and a group's row shows its worst slacks and its port furthest out.
+# Each port's slack over the models is compared with the block's flat slack. A port that the models
+# show better than the block fails, and each group's row gives its worst slacks and its most
+# pessimistic port.
 rows = []
-for corner, side, check in (("SS", "max", "setup"), ("FF", "min", "hold")):
+for corner in ("SS", "FF"):
     flat, flat_ports = slacks(out_dir / f"flat_{corner}.txt")
     model, model_ports = slacks(out_dir / f"top_{corner}.txt")
     if not flat or set(flat) != set(model) or set(flat_ports) != set(model_ports):
         problems.append(f"{corner}: groups or ports differ between the flat block and the top")
-    for group in flat:
-        if group not in model:
-            continue
-        furthest = None
-        for port, (port_group, slack) in sorted(flat_ports.items()):
-            if port_group != group or port not in model_ports:
+    for side, check in (("max", "setup"), ("min", "hold")):
+        for group, group_side in flat:
+            if group_side != side or (group, side) not in model:
                 continue
-            unconstrained = abs(slack) > 1e6, abs(model_ports[port][1]) > 1e6
-            if any(unconstrained):
-                if not all(unconstrained):
-                    problems.append(f"{port} is constrained only {'at the top' if unconstrained[0] else 'in the block'}")
+            differences = []
+            for (port, port_side), (port_group, slack) in sorted(flat_ports.items()):
+                if port_group != group or port_side != side or (port, side) not in model_ports:
+                    continue
+                top_slack = model_ports[port, side][1]
+                unconstrained = abs(slack) > 1e6, abs(top_slack) > 1e6
+                if any(unconstrained):
+                    if not all(unconstrained):
+                        where = "at the top" if unconstrained[0] else "in the block"
+                        problems.append(f"{port} {check} at {corner} is constrained only {where}")
+                    continue
+                difference = top_slack - slack
+                if difference > optimism:
+                    problems.append(f"{port} {check} at {corner}: top {top_slack:.2f} ps, flat {slack:.2f} ps")
+                differences.append((difference, port))
+            if not differences:
+                problems.append(f"{group}: no port slacks for {check} at {corner}")
                 continue
-            difference = model_ports[port][1] - slack
-            limit = tolerance["optimistic" if difference > 0 else "pessimistic"]
-            if abs(difference) > limit:
-                problems.append(f"{port} {check} at {corner}: top {model_ports[port][1]:.1f} ps, flat {slack:.1f} ps")
-            if furthest is None or abs(difference) / limit > abs(furthest[1]) / furthest[2]:
-                furthest = (port, difference, limit)
-        if furthest is None:
-            problems.append(f"{group}: no port slacks at {corner}")
-            continue
-        port, difference, limit = furthest
-        verdict = "ok" if abs(difference) <= limit else "FAIL"
-        rows.append(f"{group:<13} {check:<6} {corner:<3} {flat[group]:>8.1f} {model[group]:>8.1f}  "
-                    f"{port:<20} {difference:>7.1f} {limit:>6.1f}  {verdict}")
+            most, port = min(differences)
+            best, _ = max(differences)
+            verdict = "ok" if best <= optimism else "FAIL"
+            rows.append(f"{group:<13} {check:<6} {corner:<3} {flat[group, side]:>8.1f} {model[group, side]:>8.1f}  "
+                        f"{port:<20} {-most:>7.1f} {max(best, 0.0):>8.1f}  {verdict}")
 
 readback = out_dir / "shift_SS.txt"
 notes = readback.read_text().split("\n") if readback.exists() else []
 if not any(line.startswith("readback shift setup ") for line in notes):
     problems.append("the shift constraints were not read back on the final netlist")
 
-lines = [f"{'group':<13} {'check':<6} {'at':<3} {'flat':>8} {'top':>8}  {'furthest port':<20} {'diff':>7} "
-         f"{'limit':>6}  verdict"]
+lines = [f"{'group':<13} {'check':<6} {'at':<3} {'flat':>8} {'top':>8}  {'most pessimistic':<20} {'ps':>7} "
+         f"{'optimism':>8}  verdict"]
 lines += rows
 lines.append("")
 lines += [line for line in notes if line.strip()]
-lines += [f"FAIL {problem}" for problem in problems]
+lines += [f"FAIL {problem}" for problem in problems[:60]]
+if len(problems) > 60:
+    lines.append(f"FAIL and {len(problems) - 60} more")
 lines.append(f"views check {'FAIL' if problems else 'PASS'}: {len(rows)} groups, {len(problems)} problems")
 report.parent.mkdir(parents=True, exist_ok=True)
 report.write_text("\n".join(lines) + "\n")

@@ -27,13 +27,15 @@ proc write_lines {path lines} {
 if {$step eq "liberty"} {
     set lines {}
     foreach corner {SS TT FF} {
-        set library [read_liberty $view_dir/${design}_$corner.lib]
-        set cell [get_lib_cells ${design}_$corner/$design]
-        if {[llength $cell] != 1} {
-            error "${design}_$corner.lib holds no cell $design"
-        }
-        foreach pin [get_lib_pins -of_objects $cell] {
-            lappend lines "$corner [get_property $pin name] [get_property $pin direction]"
+        foreach view [list $corner ${corner}_early] {
+            set library [read_liberty $view_dir/${design}_$view.lib]
+            set cell [get_lib_cells ${design}_$view/$design]
+            if {[llength $cell] != 1} {
+                error "${design}_$view.lib holds no cell $design"
+            }
+            foreach pin [get_lib_pins -of_objects $cell] {
+                lappend lines "$view [get_property $pin name] [get_property $pin direction]"
+            }
         }
     }
     write_lines $out_dir/liberty_pins.txt $lines
@@ -52,7 +54,8 @@ if {$side in {flat shift}} {
     read_kit_lefs
     read_lef $view_dir/$design.lef
     read_kit_libs $repair_vts $corner
-    read_liberty $view_dir/${design}_$corner.lib
+    read_liberty -max $view_dir/${design}_$corner.lib
+    read_liberty -min $view_dir/${design}_${corner}_early.lib
     read_verilog $root_dir/tests/views/top.v
     link_design masbate_top
     set stream [open $out_dir/flat_$corner.txt]
@@ -74,36 +77,36 @@ if {$side eq "shift"} {
 }
 
 # BOUNDARY SLACKS
-# Setup is read at SS and hold at FF, for each group and each of its ports.
-set path_side [expr {$corner eq "SS" ? "max" : "min"}]
+# Setup and hold at each corner, for each group and each of its ports.
 set lines {}
 set reports {}
-dict for {group spec} $groups {
-    lassign $spec direction patterns
-    set ports [get_ports -filter "direction == ${direction}put" $patterns]
-    if {![llength $ports]} {
-        error "no ports in group $group"
-    }
-    set option [expr {$direction eq "in" ? "-from" : "-to"}]
-    set worst ""
-    set worst_path ""
-    foreach path [find_timing_paths $option $ports -path_delay $path_side -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-            set worst_path $path
+foreach path_side {max min} {
+    dict for {group spec} $groups {
+        lassign $spec direction patterns
+        set ports [get_ports -filter "direction == ${direction}put" $patterns]
+        if {![llength $ports]} {
+            error "no ports in group $group"
         }
+        set option [expr {$direction eq "in" ? "-from" : "-to"}]
+        set worst ""
+        foreach path [find_timing_paths $option $ports -path_delay $path_side -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst eq ""} {
+            error "group $group has no constrained $path_side path at $corner"
+        }
+        lappend lines [format "slack %s %s %.2f" $group $path_side $worst]
+        foreach port $ports {
+            lappend lines [format "port %s %s %s %.2f" $group $path_side [get_full_name $port] \
+                [get_property $port slack_$path_side]]
+        }
+        sta::redirect_string_begin
+        report_checks $option $ports -path_delay $path_side -format full_clock_expanded -digits 2
+        append reports "=== $group $path_side\n" [sta::redirect_string_end]
     }
-    if {$worst eq ""} {
-        error "group $group has no constrained path at $corner"
-    }
-    lappend lines [format "slack %s %s %.2f" $group $path_side $worst]
-    foreach port $ports {
-        lappend lines [format "port %s %s %.2f" $group [get_full_name $port] [get_property $port slack_$path_side]]
-    }
-    sta::redirect_string_begin
-    report_checks $option $ports -path_delay $path_side -format full_clock_expanded -digits 2
-    append reports "=== $group\n" [sta::redirect_string_end]
 }
 
 # The clock arrival at each clock's reference register, which the block's budgets count from

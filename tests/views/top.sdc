@@ -22,7 +22,8 @@ set_load 4 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" {mac_grant_* s_axil_* cfg_clk_out}]
 
 # ON-CHIP VARIATION
-# The model's arcs carry no derate, so the block's own is applied to them here.
+# The models' clock-to-output arcs are nominal and take the block's own derate here. Their setup and
+# hold arcs carry it already, and a timer derates no check arc.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
