@@ -12,10 +12,11 @@ mode (``func``) and a scan-shift mode (``shift``), each at SS, TT and FF.
 Function, ports and registers are given in the Masbate-CFO specification and
 the Masbate-CFO interface.
 
-The figures that depend on a run are marked with it. The pin tables and
-the figures table come from run 013, whose layout differs from the release
-run 016 only in the ECO stage's cells. The release record gives the sign-off
-figures of run 016, which replace run 013's where both are given.
+The figures that depend on a run are marked with it. They come from run
+017, which rebuilt release 1.0 (commit c1f076d) from an empty build folder.
+Its layout and committed views are identical to those of run 016, the run
+that built release 1.0, and its sign-off figures are equal to run 016's
+(Closure runs, Run 017).
 
 Coordinates are in um in the block's own frame, with the origin at the lower
 left corner of the die as drawn.
@@ -67,7 +68,7 @@ Side pins stay at least 4 um above the SRAM row. The scan pins sit at the
 mouths of the four channels between the SRAM pairs, the inputs on the west
 side of each channel and the outputs on its east side.
 
-.. list-table:: West edge (run 013)
+.. list-table:: West edge (run 017)
    :header-rows: 1
 
    * - pins
@@ -96,7 +97,7 @@ side of each channel and the outputs on its east side.
      - M4
      - 115.212
 
-.. list-table:: East edge (run 013)
+.. list-table:: East edge (run 017)
    :header-rows: 1
 
    * - pins
@@ -125,7 +126,7 @@ side of each channel and the outputs on its east side.
      - M4
      - 111.660
 
-.. list-table:: North edge (run 013)
+.. list-table:: North edge (run 017)
    :header-rows: 1
 
    * - pins
@@ -202,7 +203,7 @@ The 22 pins in the last row carry no logic inside the block, so the placer
 put them in the north-east corner. The chip can tie the unread inputs to
 either level.
 
-.. list-table:: South edge (run 013)
+.. list-table:: South edge (run 017)
    :header-rows: 1
 
    * - pins
@@ -603,99 +604,101 @@ M5 and M6 (figures table). The monitor's signals can leave the square only
 upward, through layers that the block uses as well, so their tracks must be
 agreed with the block. None are reserved today.
 
-Figures of run 013
+Figures of run 017
 ------------------
 
-Run 013 is commit 07f45dc, continued in run 011's build folder from the ECO
-stage (Closure runs, Run 013). Slacks are worst slacks over every endpoint,
-and skew and insertion are at SS with the late derate.
+Run 017 is commit c1f076d, built from an empty build folder with 8 threads.
+Slacks are worst slacks over every endpoint, and skew and insertion are at SS
+with the late derate. The sign-off figures come from ``signoff run
+--release`` on its database.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run 013
+     - run 017
      - source
    * - setup, ``func``, SS / TT / FF
-     - -17.3 ps on 1 endpoint (``s_axis_tuser[2]`` to
-       ``u_capture.slot_equal[3]``) / +119.3 / +192.5 ps
-     - sign-off, run 013
+     - +13.4 / +158.2 / +223.3 ps
+     - sign-off
    * - hold, ``func``, SS / TT / FF
-     - +21.4 / +11.0 / +4.2 ps
-     - sign-off, run 013
+     - +17.6 / +13.1 / +6.2 ps
+     - sign-off
    * - setup, ``shift``, SS / TT / FF
-     - +868.1 / +888.6 / +901.2 ps
-     - sign-off, run 013
+     - +867.3 / +888.0 / +900.7 ps
+     - sign-off
    * - hold, ``shift``, SS / TT / FF
-     - +12.6 / +13.1 / +4.2 ps
-     - sign-off, run 013
+     - +23.3 / +21.7 / +11.9 ps
+     - sign-off
    * - slew and capacitance
-     - 20 pins of one net over the 320 ps limit at SS (worst 376.7 ps), 21 at
-       FF (worst 394.6 ps), no capacitance over its limit
-     - sign-off, run 013
+     - no pin over its limit
+     - sign-off
    * - mean clock arrival at the port registers, SS / TT / FF
-     - dsp_clk 268.5 / 205.3 / 172.0 ps, cfg_clk 316.8 / 235.2 / 191.2 ps,
-       mac_clk 92.9 / 71.0 / 59.2 ps, scan_clk in ``shift``
-       359.8 / 278.1 / 234.3 ps
-     - sign-off, run 013
+     - dsp_clk 268.3 / 205.1 / 171.7 ps, cfg_clk 335.4 / 247.9 / 200.5 ps,
+       mac_clk 93.2 / 71.1 / 59.2 ps, scan_clk in ``shift``
+       338.3 / 255.7 / 212.1 ps
+     - sign-off
    * - farthest port register from that mean, SS
-     - dsp_clk 21.8 ps (limit 47.1), cfg_clk 2.3 ps (limit 94.1), mac_clk
-       1.9 ps (limit 128.0), scan_clk 121.4 ps (limit 500.0)
-     - sign-off, run 013
+     - dsp_clk 22.3 ps (limit 47.1), cfg_clk 2.3 ps (limit 94.1), mac_clk
+       2.2 ps (limit 128.0), scan_clk 78.1 ps (limit 500.0)
+     - sign-off
    * - clock slew at the registers, TT
-     - 28.0 ps at most (limit 60)
-     - sign-off, run 013
+     - 27.4 ps at most (limit 60)
+     - sign-off
    * - skew / insertion per domain
-     - dsp_clk 48.2 / 320.3 ps, cfg_clk 6.9 / 347.4 ps, mac_clk
-       8.6 / 107.9 ps
-     - target measurement, run 013
+     - dsp_clk 52.4 / 323.8 ps, cfg_clk 5.2 / 364.8 ps, mac_clk
+       7.5 / 106.2 ps
+     - target measurement
    * - hold-fix cells
-     - 3,854 cells, 281.0 um2, 1.94% of the standard-cell area
-     - target measurement, run 013
+     - 9,555 cells, 696.6 um2, 4.68% of the standard-cell area
+     - target measurement
    * - hold cells by class
-     - scan-chain hops 666, SRAM inputs 0, cfg to dsp 530, dsp to cfg 2, mac
-       crossings 1,194, ports 853, other 609
-     - hold-cell classes, run 013
+     - clock generator 4, scan-chain hops 5,389, SRAM inputs 56, cfg to dsp
+       530, dsp to cfg 17, mac crossings 1,246, ports 891, other 1,422
+     - hold-cell classes
    * - SLVT share
-     - 1.24% (1,431 cells)
-     - target measurement, run 013
+     - 1.62%
+     - target measurement
    * - cells
-     - 115,066 placed cells (14,479.7 um2), 5,078 taps, 141,749 fill and
-       decap cells, 58.35% utilization after routing
-     - sign-off and final report, run 013
+     - 108,650 synthesized, 120,784 placed (14,897.1 um2), 59.3%
+       utilization after routing
+     - sign-off
    * - routing
-     - 475,266 um of signal wire on M2 to M7 (233.6 um on M7), 0 router
-       violations
-     - sign-off, run 013
+     - 479,522 um of signal wire on M2 to M7 (260.6 um on M7), 1,063,043
+       vias, 0 router violations
+     - sign-off
    * - scan chains
-     - 7,895 scan flops, chains 0 to 6 of 494 flops, chains 7 to 15 of 493,
-       2 lockup latches in chain 0, all flushed and read back in order on
-       the final netlist
-     - stitch report and scan shift simulation, run 013
+     - chains 0 to 6 of 494 flops, chains 7 to 15 of 493, 2 lockup latches
+       in chain 0
+     - stitch report
    * - ``scan_en`` tree, routed slew at SS
-     - 76.5 ps at most (``u_coarse_gate`` SE pin), branches 58.4 ps
-     - routed fanout check, run 013
-   * - power, TT, workload run (4,598 ns, 440.6 nJ)
-     - 95.8 mW: SRAMs 52.3 mW (24.3 mW from the model, 28.0 mW added),
-       combinational 26.7 mW, sequential 11.7 mW, clock 5.2 mW, with
-       1.2 mW of leakage in the total
-     - sign-off, run 013
+     - 82.3 ps at most (``u_derotator_gate`` SE pin)
+     - routed fanout check
+   * - power, TT, workload run (4,598 ns, 444.4 nJ)
+     - 96.7 mW: SRAMs 52.3 mW, combinational 27.6 mW, sequential 11.6 mW,
+       clock 5.2 mW, with 1.2 mW of leakage in the total
+     - sign-off
    * - static drop at TT, 0.7 V, fed at the 28 M9 pin shapes of each rail
-     - VDD 0.30% (2.07 mV), VSS 0.41% (2.84 mV), limit 3%
-     - sign-off, run 013
+     - 0.41% (2.9 mV), limit 3%
+     - sign-off
    * - static drop with 10 um bumps on a 50 um pitch
      - VDD 1.80%, VSS 1.71% (flow estimate at placement)
      - flow report, run 004
    * - keep-out
-     - no cell and no wire or via on M1 to M4 inside, while signal wires on
-       M5 (9 segments) and M6 (3 segments) and the supply straps on M5 to M9
-       cross it
-     - final layout, run 013
+     - no cell and no wire or via on M1 to M4 inside, while 12 routed
+       segments on M5 and 3 on M6 and the supply straps on M5 to M9 cross it
+     - query of the final DEF
    * - DRC and LVS
      - 0 DRC violations on 95 of the die's 475 windows, and LVS traced the
        metal to the cell pins (the kit has no LVS deck). Both take the SRAMs
        as their LEF pins.
-     - sign-off, run 013
+     - sign-off
+
+The drop with bumps rests on run 004's placement, since no later run feeds
+the grid at bumps. It still stands for this database because the grid below
+M9 (straps, pitches and vias) and the SRAM row have not changed since run
+004 (the grid script has changed only in its comments since), and the cell power at TT has grown by under 1% since run 013. The chip's
+own drop analysis with its real bump map replaces it.
 
 Hand-off views
 --------------
@@ -714,7 +717,7 @@ files are committed under ``views/``:
    * - LEF abstract
      - outline, signal pins on M4 and M5, supply pins on M9, obstructions
    * - Liberty
-     - timing model at SS, TT and FF
+     - late (setup) and early (hold) timing model at SS, TT and FF
    * - netlist
      - Verilog without supply pins, and with them for LVS
    * - SPEF
@@ -730,17 +733,41 @@ block's constraints as read on the final database and written out in full,
 with the port budgets resolved to numbers, so that the chip reads them
 without any file of the block's flow.
 
-The timing models are written from the ``func`` constraints with no driving
-cell on the clock ports, because that cell's delay would otherwise enter
-every arc. Liberty cannot describe a clock made inside the cell, and the
-model writer relates arcs only to clocks that enter at a port, so it gave
-the AXI4-Lite pins no arcs at all. The view script therefore measures their
-setup, hold and clock-to-output arcs itself against ``dsp_clk``, counted from
-the dsp edge that raises cfg_clk, and gives ``cfg_clk_out`` an arc from
-``dsp_clk`` (the divider). It checks its own measurement against the writer
-on a West and an East pin, which must agree within 0.5 ps. A chip that uses
-the models must:
+The timing models cover ``func``. For each corner there are two, a late
+model (``masbate_cfo_SS.lib``) for setup and an early model
+(``masbate_cfo_SS_early.lib``) for hold. A chip reads the pair of its corner
+as the maximum and the minimum library (in OpenSTA ``read_liberty -max`` and
+``read_liberty -min``). The pair is needed because a clock-to-output arc holds
+one figure: the late model takes the longest path to each output and the
+early model the shortest. A model read alone is optimistic for the other
+check.
 
+The model writer gives the pins, their capacitances and the clock-tree arcs,
+but its arcs carry neither the on-chip derate nor anything related to the
+forwarded clock. So the view script measures every arc of the timed pins
+itself on the final netlist and parasitics, with the clock ports driven as
+in sign-off, and replaces the writer's:
+
+- Setup and hold arcs carry the block's derate (0.95 and 1.05, 0.90 and 1.10
+  on the SRAM), since a timer derates no check arc. They are counted from the
+  clock pin, and they include the drive of the data pin.
+- The AXI4-Lite inputs are launched by ``cfg_clk_out`` as in the block, so
+  their arcs keep the removal of the pessimism on the divider's path, which
+  the port and the registers share.
+- Clock-to-output arcs are the block's derated arrivals divided by the
+  derate, since the chip derates them like its own cells, and are counted
+  from the clock pin.
+- Every arc counts from the pin as a timer drives the model's lumped pin
+  capacitance, and carries the difference that the resistance of the
+  block's own port net makes to the driving cell.
+- The clock uncertainty is in no arc. The chip applies its own.
+
+Liberty cannot describe a clock made inside the cell, so the AXI4-Lite pins
+and ``cfg_clk_out`` are related to ``dsp_clk``, counted from the dsp edge
+that raises cfg_clk. A chip that uses the models must:
+
+- apply the block's derate of 0.95 (early) and 1.05 (late) to the models'
+  delays, as the block was signed off with it;
 - declare ``cfg_clk_out`` as a clock generated on the block's pin, divided
   by two from ``dsp_clk``;
 - time the AXI4-Lite pins with a multicycle path of two for setup and one
@@ -752,17 +779,17 @@ the models must:
 - set the port budgets from the clock arrivals at the block's port registers
   (figures table), since the block's budgets count from that mean arrival.
 
-The models carry no on-chip derate on their check arcs, and a chip cannot
-add the block's 5% back. A small top over the models, with the block's own
-budgets, read input setup up to 26.6 ps better at SS and input hold up to
-25.1 ps better at FF than the block's flat timing (views check, run 013's
-database), and the AXI4-Lite pins read up to 23 ps worse, since the top
-loses the common clock path pessimism removal. The fast model is a hold
-view: its clock-to-output arcs take the shortest path, so it is optimistic
-for setup at FF. The models cover ``func`` only. ``shift``, ``scan_in`` and
-the resets are timed by the block's SDCs and netlist, not by the models.
-Flat timing of the block's netlist and SPEF at the chip is the reference
-where these limits matter.
+A small top over the models, with the block's budgets, derate and
+uncertainty, is compared port by port with the block's flat timing at SS and
+FF, for setup and for hold (views check). No port may read better over the
+models than in the block, and the largest pessimism of each group is in the
+release record. The AXI4-Lite outputs read 40.2 ps worse at SS and 22.8 ps
+worse at FF than in the block (run 017), because a top cannot remove the
+pessimism on the divider's path that their launch shares with
+``cfg_clk_out``. The reset pins and ``scan_in`` keep the writer's arcs, which
+carry no derate, and ``shift`` is not modelled. These are timed by the
+block's SDCs and netlist. Flat timing of the block's netlist and SPEF at the
+chip is the reference wherever a few picoseconds matter.
 
 Open items
 ----------

@@ -33,7 +33,17 @@ compare figures with the record; write it in a run of your own"), so it was
 started on the recorded database in a run of its own (commit 91ad3ef). That
 run had not ended when this record was written: every check that had
 reported by then passed, and DRC had not reported. Its verdict is not part of
-this release record.
+this release record. Run 017 later rebuilt commit c1f076d from an empty
+build folder (Closure runs, Run 017), with views and sign-off figures equal
+to run 016's, and ``signoff run --release`` on that database, in a run of its
+own with locked limits beside the checkout, ended after 45 minutes with::
+
+    SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its longest checks were DRC (2,652 s), routing (2,582 s), the RTL
+equivalence and mutants (2,230 s) and the static drop (2,166 s), with other
+runs on the machine. The earlier ``--release`` run had simply not been given
+that long.
 
 Figures of run 016
 ------------------
@@ -94,12 +104,12 @@ Known open items
 - The hold-cell class check stops on ``hold22454``, a hold buffer on the
   divider's feedback loop (QN to D), which its tracer cannot place in a
   clock domain. The hold-fix share is measured by the target script and is
-  inside its limit.
+  inside its limit. (Corrected after the release, see Release 1.0.1.)
 - The timing models carry no derate on their check arcs: a top over them
   read West input setup up to 27.0 ps better and input hold up to 23.9 ps
   better than the block's flat timing, and the AXI4-Lite pins up to 25.5 ps
   worse. The fast model is a hold view. Flat timing with the netlist and
-  SPEF is the reference.
+  SPEF is the reference. (Corrected after the release, see Release 1.0.1.)
 - The ECO stage routes the whole block again, and its hold margins (15 ps in
   ``func``, 20 ps in ``shift``) stand in for what that route moves. The
   ``shift`` margin added 5,549 hold cells.
@@ -107,3 +117,146 @@ Known open items
 - Capture in test mode and ``scan_en`` transitions are not timed.
 - The block places about 121,000 cells against the requirements' estimate of
   50,000, at two loop engines, the smallest legal count.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 corrects the timing models and the hold-cell class check of
+release 1.0 and leaves the RTL, the netlist and the layout as they are. Its
+changes are committed. Its own build, one unbroken ``make signoff`` from a
+clean checkout with the locked limits beside it, its ``--release`` run and
+its record have not been made yet, so it is not released.
+
+The sign-off bench and its cases are locked as they are in release 1.0, and
+the checkout holds them unchanged.
+
+Timing models
+~~~~~~~~~~~~~
+
+A top over the release 1.0 models read ports better than the block's flat
+timing, by up to 27.0 ps for West input setup and 91.3 ps for
+``mac_grant_ready`` hold at SS. The causes, found port group by port group
+on run 017's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - ports and checks
+     - size at SS
+     - correction
+   * - the writer carries no derate, and a top derates no check arc
+     - every input, setup and hold
+     - 5% of the clock and data paths (about 20 ps on West inputs)
+     - setup and hold arcs measured under the block's derate
+   * - the driving cell is slower into the port net's resistance than
+       into the model's lumped pin capacitance
+     - every input and the clock pins
+     - dsp_clk 27.1 against 17.6 ps, ``s_axis_tuser[3]`` 60.7 against
+       25.0 ps
+     - arcs counted from the pin as a top drives it, read in a small timer
+       session of the same driver and capacitance
+   * - one clock-to-output figure per arc: the SS model took the longest
+       path, and the FF model the shortest
+     - every output, hold at SS and setup at FF
+     - up to 91.3 ps (``mac_grant_ready`` hold)
+     - a late model (longest) and an early model (shortest) at every corner,
+       read as the maximum and the minimum library
+   * - a top's derate of a delay arc is not the block's derate of the path,
+       whose derated slews add to it
+     - every output
+     - up to 6 ps
+     - clock-to-output arcs are the block's derated arrival divided by the
+       derate
+   * - the writer leaves the timer in a state in which later arrivals are
+       early
+     - every output
+     - 9.6 ps (``m_axis_tuser[13]``)
+     - the writer runs in a session of its own
+   * - a top removes the pessimism of the shared dsp_clk pin's drive once
+       more on the AXI4-Lite inputs
+     - AXI4-Lite inputs, setup and hold
+     - 1.8 ps
+     - given back in their arcs
+
+The AXI4-Lite outputs stay pessimistic by 40.2 ps at SS and 22.8 ps at FF.
+Their registers are launched by cfg_clk through the divider, and the block
+removes the pessimism on the path that cfg_clk shares with cfg_clk_out up to
+the cfg mux. A top sees the launch as an arc from dsp_clk and cfg_clk_out as
+another, so it cannot remove it. That is the lost common-path removal, not
+the dsp_clk-relative arcs, whose figures the block's own measurement gives.
+
+Views check on run 017's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views check now compares every port at SS and FF, for setup and for
+hold, and fails on any port that reads better over the models than in the
+block. On the release 1.0 models it failed with 1,477 problems (given
+each model as its own early model). On the corrected models it gave, in ps
+(the ps column is each group's largest pessimism, and the optimism column
+its largest optimism)::
+
+    group         check  at      flat      top  most pessimistic          ps optimism  verdict
+    west_inputs   setup  SS      29.9     29.9  s_axis_tdata[0]         -0.0      0.0  ok
+    west_ready    setup  SS     221.4    221.4  s_axis_tready           -0.0      0.0  ok
+    east_outputs  setup  SS     259.9    259.9  m_axis_tdata[0]         -0.0      0.0  ok
+    grant_inputs  setup  SS     692.9    692.9  mac_grant_data[0]       -0.0      0.0  ok
+    grant_ready   setup  SS     925.0    925.0  mac_grant_ready         -0.0      0.0  ok
+    axil_inputs   setup  SS     483.4    483.4  s_axil_rready            0.0      0.0  ok
+    axil_outputs  setup  SS     432.1    392.0  s_axil_rdata[26]        40.2      0.0  ok
+    scan_outputs  setup  SS     307.7    307.7  scan_out[0]             -0.0      0.0  ok
+    west_inputs   hold   SS      47.7     47.7  s_axis_tdata[0]         -0.0      0.0  ok
+    west_ready    hold   SS     220.3    220.3  s_axis_tready           -0.0      0.0  ok
+    east_outputs  hold   SS     103.2    103.2  m_axis_tdata[64]         0.0      0.0  ok
+    grant_inputs  hold   SS      45.8     45.8  mac_grant_data[0]       -0.0      0.0  ok
+    grant_ready   hold   SS     179.4    179.4  mac_grant_ready         -0.0      0.0  ok
+    axil_inputs   hold   SS      47.2     47.2  s_axil_araddr[2]        -0.0      0.0  ok
+    axil_outputs  hold   SS     150.4    110.2  s_axil_rdata[21]        40.2      0.0  ok
+    scan_outputs  hold   SS      93.5     93.5  scan_out[0]             -0.0      0.0  ok
+    west_inputs   setup  FF     223.3    223.3  s_axis_tdata[0]         -0.0      0.0  ok
+    west_ready    setup  FF     344.6    344.6  s_axis_tready           -0.0      0.0  ok
+    east_outputs  setup  FF     394.3    394.3  m_axis_tdata[0]         -0.0      0.0  ok
+    grant_inputs  setup  FF     929.2    929.2  mac_grant_data[0]       -0.0      0.0  ok
+    grant_ready   setup  FF    1070.9   1070.9  mac_grant_ready         -0.0      0.0  ok
+    axil_inputs   setup  FF     661.3    661.3  s_axil_araddr[2]        -0.0      0.0  ok
+    axil_outputs  setup  FF     628.4    605.6  s_axil_rdata[4]         22.8      0.0  ok
+    scan_outputs  setup  FF     393.5    393.5  scan_out[0]             -0.0      0.0  ok
+    west_inputs   hold   FF      21.2     21.2  s_axis_tdata[0]         -0.0      0.0  ok
+    west_ready    hold   FF     114.5    114.5  s_axis_tready           -0.0      0.0  ok
+    east_outputs  hold   FF      50.4     50.4  m_axis_tdata[0]         -0.0      0.0  ok
+    grant_inputs  hold   FF      15.9     15.9  mac_grant_data[0]       -0.0      0.0  ok
+    grant_ready   hold   FF      92.6     92.6  mac_grant_ready         -0.0      0.0  ok
+    axil_inputs   hold   FF      13.4     13.4  s_axil_araddr[2]        -0.0      0.0  ok
+    axil_outputs  hold   FF      77.7     54.9  s_axil_rdata[11]        22.8      0.0  ok
+    scan_outputs  hold   FF      46.0     46.0  scan_out[0]             -0.0      0.0  ok
+    
+    views check PASS: 32 groups, 0 problems
+
+Its spoiled case, a West setup arc made 20 ps shorter and a pin taken from
+the abstract, failed as it must, on the missing pin and with
+``s_axis_tvalid setup at SS: top 107.23 ps, flat 87.23 ps``.
+
+Hold-cell classes
+~~~~~~~~~~~~~~~~~
+
+The class check stopped on ``hold22454`` because the ECO's hold repair had
+buffered the whole QN net of the divider, which drives both the divider's D
+and the root of cfg_clk (Closure runs, Run 017). Cells driven only by the
+clock generator's registers now have a class of their own, and the check
+still fails on a cell that fits no class. On run 017's database it ran to
+the end: clock generator 4, scan-chain hops 5,389, SRAM inputs 56, cfg to
+dsp 530, dsp to cfg 17, mac crossings 1,246, ports 891, other 1,422, in all
+9,555 cells or 4.68%.
+
+The divider loop needs no hold cell to meet hold: it has about 14.9 ps of
+slack at FF without the buffer (26.6 ps with it, of which 11.7 ps in the
+buffer), on a DFFHQNx2 in SLVT. The ECO's margins of 15 ps (``func``) and
+20 ps (``shift``) made it add one.
+
+Open items of 1.0.1
+~~~~~~~~~~~~~~~~~~~
+
+- The unbroken build, ``--release`` run and record of release 1.0.1.
+- The AXI4-Lite outputs' pessimism above, and the reset pins and ``scan_in``,
+  which keep the writer's arcs.
+- The open items of release 1.0 other than the two corrected here.

@@ -184,5 +184,16 @@ hold over both modes and all corners).
      - 14,897
      - 120,784
 
+   * - 017
+     - commit c1f076d (release 1.0), empty build folder
+     - final database and views, ``signoff run --release``
+     - +13.4
+     - 0
+     - +6.2 (func, FF)
+     - 0
+     - 0
+     - 14,897
+     - 120,784
+
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 016 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of run 016, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 017 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of run 016, recorded with ``signoff run --record``.

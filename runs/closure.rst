@@ -614,3 +614,100 @@ divider's QN and its own D, which its tracer cannot place in a clock domain.
      - 115,059
      - 120,609
      - 120,784
+
+Run 017: release 1.0 rebuilt, for its views and hold classes
+------------------------------------------------------------
+
+``make gds final-report views THREADS=8`` on a clean checkout of commit
+c1f076d with an empty build folder, so that the views and the hold-cell
+class check could be worked on a database equal to the release. Synthesis to
+routing took 97 minutes, and the ECO stage through the views 86, with other runs on the
+machine. The database is run 016's: 9,555 hold cells, 120,784 placed cells,
+and the LEF and the three Liberty files of ``make views`` equal to the
+committed ones byte for byte. ``signoff run --release`` on it, in a run of
+its own with the locked limits beside the checkout, passed in 45 minutes::
+
+    SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The scan shift simulation passed on its final netlist, and the target
+script gave run 016's figures (hold-fix share 4.68%, SLVT 1.62%, dsp skew
+and insertion 52.4 and 323.8 ps).
+
+Hold-cell classes
+~~~~~~~~~~~~~~~~~
+
+``hold_classes.tcl`` stopped on ``hold22454`` with ``invalid command name
+"NULL"``. The ECO's hold repair at FF had buffered the whole QN net of the
+divider (``u_clocks.divider``, a DFFHQNx2 in SLVT), which drives the
+divider's own D and ``u_divider_buffer``, the root of cfg_clk. Tracing the
+buffer's loads therefore reached every cfg register's clock pin and the
+tree's dummy loads, and the script asked a dummy load for its clock pin. The
+divider loop has 26.6 ps of hold slack at FF with the buffer (11.7 ps of it
+in the buffer), so about 14.9 ps without it: met, but inside the ECO's
+margins of 15 ps in ``func`` and 20 ps in ``shift``, which is why the buffer
+was added. It also delays cfg_clk by those 11.7 ps at FF, which sign-off
+times as built.
+
+A cell whose start points are all clock-generator registers
+(``u_clocks.*``) now has a class of its own, and a cell that fits no class
+still fails the check: with ``HOLD_SPOIL=1`` the script takes the clock off
+one register behind a listed hold cell, in memory, and the check failed on
+ten cells as it must. On run 017's database the check ran to the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - ECO
+     - repair
+     - route
+   * - clock generator
+     - 4
+     - 3
+     - 1
+     - 0
+   * - scan-chain hops
+     - 5,389
+     - 4,785
+     - 552
+     - 52
+   * - SRAM inputs
+     - 56
+     - 56
+     - 0
+     - 0
+   * - cfg to dsp
+     - 530
+     - 0
+     - 519
+     - 11
+   * - dsp to cfg
+     - 17
+     - 17
+     - 0
+     - 0
+   * - mac crossings
+     - 1,246
+     - 75
+     - 1,171
+     - 0
+   * - ports
+     - 891
+     - 40
+     - 850
+     - 1
+   * - other
+     - 1,422
+     - 824
+     - 592
+     - 6
+   * - total
+     - 9,555 (4.68%)
+     - 5,800
+     - 3,685
+     - 70
+
+Most of the ECO's cells are scan-chain hops, that is paths to SI pins, which
+``shift`` must keep. A false path to the scan flops' D pins in ``shift``
+would free only part of the 5,549 cells that the 20 ps shift margin added.

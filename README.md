@@ -24,9 +24,19 @@ the record of run 008's figures. The rows were removed, the views of run 016
 committed, and `signoff run --record` on run 016's database gave
 `SIGNOFF PASS masbate_cfo: 28 passed; not applicable: lock, frozen, antenna,
 levels, faults, record` (doc/release.rst). The project checks passed 13 of 14: the hold-cell class
-check stops on one hold buffer on the divider's own feedback loop, which it
-cannot trace (Open items). The figures below are from run 016
+check stopped on one hold buffer on the divider's own feedback loop, which
+it could not trace (corrected since, see below). The figures below are from run 016
 (`runs/closure.rst`).
+
+Since release 1.0 the timing models and the hold-cell class check have been
+corrected, toward release 1.0.1 (doc/release.rst). The layout is unchanged:
+run 017 rebuilt release 1.0 from an empty build folder with a byte-equal
+LEF and Liberty, and `signoff run --release` on its database gave
+`SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna,
+levels, faults` with the locked limits judged. The models committed under
+`views/` were written from run 017's database by the corrected flow. The
+single unbroken `make signoff` of release 1.0.1, its `--release` run and its
+record have not been made yet.
 
 ## Targets
 
@@ -57,27 +67,27 @@ cannot trace (Open items). The figures below are from run 016
 | size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 120,784 placed | sign-off `size` |
 | line and branch coverage | 90% | 99.9% and 99.8% | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| hand-off views | LEF, Liberty SS/TT/FF, SDC, netlist, SPEF, GDS | built, views check passes, committed LEF and Liberty equal the rebuilt ones | `tests/check_views.sh`, sign-off `rebuilt` |
+| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | corrected models of run 017's database: views check passes, no port better than flat timing, AXI4-Lite outputs 40.2 ps worse at SS |  `tests/check_views.sh`, sign-off `rebuilt` |
 
 ## Open items
 
-- The hold-cell class check (`flow/hold_classes.tcl`) stops on `hold22454`,
-  a hold buffer between the divider's QN and its own D input, a loop that
-  its tracer cannot place in a clock domain. The check fails in run 016 and
-  stays listed; the hold-fix share itself is measured by the target script.
-  Run 014's classes are in `runs/closure.rst`.
+- Release 1.0.1 is not built yet: the unbroken `make signoff` from a clean
+  checkout, its `--release` run and `--record` are still to be made.
 - The ECO stage routes the whole block again after its repairs, since a
   route of the changed nets alone crashed the router. Its margins (30 ps of
   setup, 15 ps of hold in func and 20 ps in shift, 25% of slew) stand in
   for what that route moves (`runs/closure.rst`, runs 014 to 016). The 20 ps
   shift margin added 5,549 hold cells, most of the 4.68% share.
-- The timing models carry no derate on their check arcs and read input setup
-  up to 27 ps better than flat timing (views check, run 016). Flat timing of
-  the netlist and SPEF is the reference (doc/integration.rst).
+- Timing models: a top over them reads the AXI4-Lite outputs 40.2 ps worse
+  at SS (22.8 ps at FF) than the block, since it cannot remove the
+  pessimism on the divider's path shared with `cfg_clk_out`. The reset pins
+  and `scan_in` keep the writer's arcs (doc/release.rst, Release 1.0.1).
 - In `shift` the kit's scan flop keeps its D checks with SE held at 1, so
   the crossings between trees on scan_clk take hold cells. A false hold path
   to the D pins in `shift`, with a proof like the one for SI in `func`,
-  would free them; it is not made.
+  would free them; it is not made. Run 017's classes show that most of the
+  ECO's shift cells are scan-chain hops (4,785 of 5,800), which `shift`
+  keeps, so such a path would free only part of them.
 - The cfg leaves land about 50 ps after the mean dsp leaf; the reason to
   keep them there is in `runs/closure.rst`.
 - The sign-off drop is fed at every M9 strap and shows only the grid below
