@@ -13,10 +13,12 @@ Function, ports and registers are given in the Masbate-CFO specification and
 the Masbate-CFO interface.
 
 The figures that depend on a run are marked with it. They come from run
-017, which rebuilt release 1.0 (commit c1f076d) from an empty build folder.
-Its layout and committed views are identical to those of run 016, the run
-that built release 1.0, and its sign-off figures are equal to run 016's
-(Closure runs, Run 017).
+018, the build of release 1.0.1 (commit 01e0502): one unbroken ``make
+signoff`` from an empty build folder on a clean checkout, with the locked
+limits beside it. Its layout is that of run 016, which built release 1.0, and
+of run 017 (final DEF byte-equal to run 017's), its committed views are the
+ones it built, and its sign-off figures are equal to theirs (Closure runs,
+Run 018).
 
 Coordinates are in um in the block's own frame, with the origin at the lower
 left corner of the die as drawn.
@@ -68,7 +70,7 @@ Side pins stay at least 4 um above the SRAM row. The scan pins sit at the
 mouths of the four channels between the SRAM pairs, the inputs on the west
 side of each channel and the outputs on its east side.
 
-.. list-table:: West edge (run 017)
+.. list-table:: West edge (run 018)
    :header-rows: 1
 
    * - pins
@@ -97,7 +99,7 @@ side of each channel and the outputs on its east side.
      - M4
      - 115.212
 
-.. list-table:: East edge (run 017)
+.. list-table:: East edge (run 018)
    :header-rows: 1
 
    * - pins
@@ -126,7 +128,7 @@ side of each channel and the outputs on its east side.
      - M4
      - 111.660
 
-.. list-table:: North edge (run 017)
+.. list-table:: North edge (run 018)
    :header-rows: 1
 
    * - pins
@@ -203,7 +205,7 @@ The 22 pins in the last row carry no logic inside the block, so the placer
 put them in the north-east corner. The chip can tie the unread inputs to
 either level.
 
-.. list-table:: South edge (run 017)
+.. list-table:: South edge (run 018)
    :header-rows: 1
 
    * - pins
@@ -604,10 +606,11 @@ M5 and M6 (figures table). The monitor's signals can leave the square only
 upward, through layers that the block uses as well, so their tracks must be
 agreed with the block. None are reserved today.
 
-Figures of run 017
+Figures of run 018
 ------------------
 
-Run 017 is commit c1f076d, built from an empty build folder with 8 threads.
+Run 018 is commit 01e0502 (release 1.0.1), built by one ``make signoff`` from
+an empty build folder with 8 threads.
 Slacks are worst slacks over every endpoint, and skew and insertion are at SS
 with the late derate. The sign-off figures come from ``signoff run
 --release`` on its database.
@@ -616,7 +619,7 @@ with the late derate. The sign-off figures come from ``signoff run
    :header-rows: 1
 
    * - figure
-     - run 017
+     - run 018
      - source
    * - setup, ``func``, SS / TT / FF
      - +13.4 / +158.2 / +223.3 ps
@@ -784,7 +787,7 @@ uncertainty, is compared port by port with the block's flat timing at SS and
 FF, for setup and for hold (views check). No port may read better over the
 models than in the block, and the largest pessimism of each group is in the
 release record. The AXI4-Lite outputs read 40.2 ps worse at SS and 22.8 ps
-worse at FF than in the block (run 017), because a top cannot remove the
+worse at FF than in the block (run 018), because a top cannot remove the
 pessimism on the divider's path that their launch shares with
 ``cfg_clk_out``. The reset pins and ``scan_in`` keep the writer's arcs, which
 carry no derate, and ``shift`` is not modelled. These are timed by the

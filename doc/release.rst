@@ -123,9 +123,28 @@ Release 1.0.1
 
 Release 1.0.1 corrects the timing models and the hold-cell class check of
 release 1.0 and leaves the RTL, the netlist and the layout as they are. Its
-changes are committed. Its own build, one unbroken ``make signoff`` from a
-clean checkout with the locked limits beside it, its ``--release`` run and
-its record have not been made yet, so it is not released.
+commit is 01e0502.
+
+Run 018 built it with one unbroken ``make signoff THREADS=8`` from a clean
+clone of that commit, with an empty build folder and the locked limits
+beside the checkout, in 5 h 07 min (Closure runs, Run 018). Its
+sign-off run, with ``lock`` judged, gave::
+
+    SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and the project checks passed 15 of 15. Its final DEF is byte-equal to
+run 017's, and its LEF and six Liberty files to the committed views.
+``signoff run --release`` on that database, in a run of its own, ended after
+64 minutes with::
+
+    SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and ``signoff run --record``, in a run of its own, wrote its figures to
+``runs/signoff.csv`` (byte-equal to the committed file, which held run
+016's), ending with ``SIGNOFF PASS masbate_cfo: 29 passed; not applicable:
+frozen, antenna, levels, faults, record``. Every sign-off figure of run 018 equals run 016's and
+run 017's (Figures of run 016 above; the integration notes give them as run
+018's).
 
 The sign-off bench and its cases are locked as they are in release 1.0, and
 the checkout holds them unchanged.
@@ -256,7 +275,6 @@ buffer), on a DFFHQNx2 in SLVT. The ECO's margins of 15 ps (``func``) and
 Open items of 1.0.1
 ~~~~~~~~~~~~~~~~~~~
 
-- The unbroken build, ``--release`` run and record of release 1.0.1.
 - The AXI4-Lite outputs' pessimism above, and the reset pins and ``scan_in``,
   which keep the writer's arcs.
 - The open items of release 1.0 other than the two corrected here.

@@ -194,6 +194,16 @@ hold over both modes and all corners).
      - 0
      - 14,897
      - 120,784
+   * - 018
+     - commit 01e0502 (release 1.0.1), empty build folder, locked limits beside it
+     - one ``make signoff``, ``signoff run --release`` and ``--record``
+     - +13.4
+     - 0
+     - +6.2 (func, FF)
+     - 0
+     - 0
+     - 14,897
+     - 120,784
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 017 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of run 016, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 018 and the ECO stage in ``closure.rst``. ``signoff.csv`` holds the figures of run 018, recorded with ``signoff run --record``.

@@ -711,3 +711,48 @@ ten cells as it must. On run 017's database the check ran to the end:
 Most of the ECO's cells are scan-chain hops, that is paths to SI pins, which
 ``shift`` must keep. A false path to the scan flops' D pins in ``shift``
 would free only part of the 5,549 cells that the 20 ps shift margin added.
+
+Run 018: release 1.0.1, one unbroken build
+------------------------------------------
+
+``make signoff THREADS=8`` on a clean clone of commit 01e0502, with an empty
+build folder and the locked limits beside the checkout, as a new user would
+run it. It ran unbroken for 5 h 07 min (release 1.0's rebuild of the same kind
+took 2 h 09 min), beside scratch runs of other work that used up to 14 more
+threads of the 15 cores and, at times, most of the memory; the views step
+took about 38 minutes. Its sign-off run ended with::
+
+    SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project checks passed 15 of 15: among them the views check (32 groups,
+0 problems, the AXI4-Lite outputs 40.2 ps pessimistic at SS) and its spoiled
+case, which failed as it must, and the hold-cell classes, equal to run
+017's, with both spoiled cases failing. The layout is release 1.0's: the final
+DEF is byte-equal to run 017's, with 9,555 hold cells, and the LEF and the
+six Liberty files of ``make views`` are byte-equal to the committed ones.
+
+``signoff run --release`` on its database, in a run of its own (4 cores,
+beside the sign-off of ``make signoff`` and the record run), ended after
+64 minutes with::
+
+    SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its longest checks were DRC (3,857 s), the mutants (3,832 s), the RTL
+equivalence (3,355 s), routing (3,043 s) and the gate-level simulation
+(2,951 s), with the record run and the end of ``make signoff`` beside it.
+
+``signoff run --record`` on the same database, in a run of its own (3
+cores), wrote its 15 figures to ``runs/signoff.csv`` and ended with::
+
+    SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The file it wrote is byte-equal to the committed one, which held run 016's
+figures, so the commit that records run 018 leaves it unchanged.
+
+A first ``--release`` and ``--record`` pair, started while the sign-off run
+of ``make signoff`` was in its first minutes, stopped its ``rebuilt`` check
+with an error at once (``there is no file
+build/masbate_cfo/views/masbate_cfo_*.lib``), although the six files were
+there and that run's own ``rebuilt`` check had passed on them. Both runs
+were stopped and started again a few minutes later, on the unchanged
+folder, and ``rebuilt`` then passed (7 of 7). The cause was not found.

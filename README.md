@@ -10,37 +10,30 @@ signed off at 1.0625 GHz in a functional and a scan-shift mode.
 
 ![routed design](runs/routed.png)
 
-The picture is the routed design of run 016 (eight SRAMs along the south edge
+The picture is the routed design of run 016, release 1.0, whose layout release
+1.0.1 keeps (eight SRAMs along the south edge
 in back-to-back pairs, the monitor keep-out north of centre, signal routing
 on M2 to M7).
 
-**Status: signed off in every timing, electrical and layout check, release
-1.0 (doc/release.rst).** Run 016 was `make signoff` from an empty build
-folder on a clean checkout: commit 962932d up to the route stage, then commit
-219b9cd (ECO margins only, which no earlier stage reads) from the ECO stage
-to the views, sign-off and project checks. Its sign-off run failed only on
-the two rows of `signoff/pending` that nothing failed under any more and on
-the record of run 008's figures. The rows were removed, the views of run 016
-committed, and `signoff run --record` on run 016's database gave
-`SIGNOFF PASS masbate_cfo: 28 passed; not applicable: lock, frozen, antenna,
-levels, faults, record` (doc/release.rst). The project checks passed 13 of 14: the hold-cell class
-check stopped on one hold buffer on the divider's own feedback loop, which
-it could not trace (corrected since, see below). The figures below are from run 016
-(`runs/closure.rst`).
+**Status: signed off, release 1.0.1 (commit 01e0502, doc/release.rst).**
+Run 018 built it with one unbroken `make signoff THREADS=8` from a clean
+checkout with an empty build folder and the locked limits beside it, in
+5 h 07 min. Its sign-off run, with `lock` judged, gave
+`SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults`, and the project checks passed 15 of 15.
+`signoff run --release` on its database, in a run of its own, gave
+`SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults`, and `signoff run --record` wrote its figures to
+`runs/signoff.csv` (byte-equal to the committed file, run 016's). Release 1.0.1 corrects release 1.0's timing models and
+hold-cell class check and keeps its layout: run 018's final DEF is
+byte-equal to run 017's, which rebuilt release 1.0, and its sign-off figures
+equal run 016's, the run that built release 1.0. The figures below are from
+run 018 (`runs/closure.rst`).
 
-Since release 1.0 the timing models and the hold-cell class check have been
-corrected, toward release 1.0.1 (doc/release.rst). The layout is unchanged:
-run 017 rebuilt release 1.0 from an empty build folder with a byte-equal
-LEF and Liberty, and `signoff run --release` on its database gave
-`SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna,
-levels, faults` with the locked limits judged. The models committed under
-`views/` were written from run 017's database by the corrected flow. The
-single unbroken `make signoff` of release 1.0.1, its `--release` run and its
-record have not been made yet.
+Work toward release 1.1 (hold-fix recovery) is on main after the release
+commit and is not signed off: see Open items.
 
 ## Targets
 
-| target | limit | measured, run 016 | source |
+| target | limit | measured, run 018 | source |
 |---|---|---|---|
 | throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | sign-off bench, workload run |
 | first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | sign-off bench, all runs |
@@ -67,12 +60,10 @@ record have not been made yet.
 | size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 120,784 placed | sign-off `size` |
 | line and branch coverage | 90% | 99.9% and 99.8% | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | corrected models of run 017's database: views check passes, no port better than flat timing, AXI4-Lite outputs 40.2 ps worse at SS |  `tests/check_views.sh`, sign-off `rebuilt` |
+| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 018's database: views check passes, no port better than flat timing, AXI4-Lite outputs 40.2 ps worse at SS |  `tests/check_views.sh`, sign-off `rebuilt` |
 
 ## Open items
 
-- Release 1.0.1 is not built yet: the unbroken `make signoff` from a clean
-  checkout, its `--release` run and `--record` are still to be made.
 - The ECO stage routes the whole block again after its repairs, since a
   route of the changed nets alone crashed the router. Its margins (30 ps of
   setup, 15 ps of hold in func and 20 ps in shift, 25% of slew) stand in
@@ -137,7 +128,8 @@ run signoff/masbate_cfo.toml` and the project checks (`tests/project_checks.sh`:
 scan shift simulation and four-state reset simulation on the final netlist,
 the target measurement, the routed slew of the scan_en tree and of every net
 above 64 loads, the hold cells by class, and each check's failure on a bad
-input). It takes about 115 minutes on 8 threads (run 016) and runs outside CI.
+input). It takes about 115 minutes on 8 threads on an idle machine (run 016; run 018
+took 5 h 07 min beside other runs) and runs outside CI.
 
 The stages are make targets that rerun when the content of their inputs
 changes: `synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `repair`,
