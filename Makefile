@@ -6,6 +6,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 LOG_DIR := $(BUILD_DIR)/logs
 SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+# The stages before the timing repair read only the functional constraints, so a change to the shift
+# constraints reruns the flow from the repair stage on.
+FUNC_SDC_FILES := constraints/func.sdc constraints/common.sdc
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # ABC keeps a cache of merged libraries in TMPDIR whose content depends on the order of the files.
@@ -13,7 +16,9 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 export TMPDIR := $(abspath $(BUILD_DIR))/tmp
 export TERM := xterm
 export QT_QPA_PLATFORM := offscreen
-export BUILD_DIR THREADS N_ENGINES RTL_FILES
+# How the ECO stage routes after its repairs (flow/eco.tcl, ROUTE): guides, changed or full.
+ECO_ROUTE ?= guides
+export BUILD_DIR THREADS N_ENGINES RTL_FILES ECO_ROUTE
 
 .PHONY: all synth synth-modules floorplan pdn place report stitch cts repair route eco final gds final-report signoff check check-floorplan check-floorplan-fails ci-place ci-scan early clean FORCE
 
@@ -45,22 +50,22 @@ $(BUILD_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) flow/setup.tcl flow/synth.tcl,N_ENGINES=$(N_ENGINES))
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FILES))
+	$(call stamp,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(FUNC_SDC_FILES))
 
 $(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/pdn.tcl)
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/pdn.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/place.tcl $(SDC_FILES))
+	$(call stamp,$< flow/setup.tcl flow/place.tcl $(FUNC_SDC_FILES))
 
 $(BUILD_DIR)/report.stamp: $(BUILD_DIR)/placed.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/report.tcl $(SDC_FILES))
+	$(call stamp,$< flow/setup.tcl flow/report.tcl $(FUNC_SDC_FILES))
 
 $(BUILD_DIR)/stitch.stamp: $(BUILD_DIR)/placed.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl flow/fanout_trees.tcl)
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/scan.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/cts.tcl $(SDC_FILES))
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/cts.tcl $(FUNC_SDC_FILES))
 
 $(BUILD_DIR)/repair.stamp: $(BUILD_DIR)/cts.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/repair.tcl $(SDC_FILES))
@@ -69,7 +74,7 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/repaired.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/route.tcl $(SDC_FILES))
 
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/routed.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/eco.tcl $(SDC_FILES))
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/eco.tcl $(SDC_FILES),ECO_ROUTE=$(ECO_ROUTE))
 
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/finish.tcl)

@@ -12,6 +12,16 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# SCAN FLOP DATA PINS
+# With scan_en held at 1 every scan flop stores SI whatever D holds: tests/prove_scan_select.sh --pin D
+# proves it from the kit's Liberty function of each scan flop, and fails with scan_en at 0. Every scan
+# flop's SE is driven from the scan_en port, so no path to a scan flop's D pin carries data in this
+# mode, and those paths keep neither a setup nor a hold check here; the functional constraints time them.
+# Shift keeps its checks at the SI pins (the chain hops), the lockup latches, the clock gates' enables,
+# the plain flops (reset synchronizers, clock divider), the SRAM pins and the ports.
+set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
+set_false_path -to $scan_data
+
 source [file join [file dirname [info script]] common.sdc]
 source /opt/signoff/sdc.tcl
 

@@ -664,11 +664,23 @@ In ``func`` no scan flop takes SI, because ``scan_en`` is 0. The functional
 constraints bound every path to an SI pin to one dsp cycle with no hold
 check, since the kit's scan flops keep their SI checks whatever SE holds.
 This false hold path lies inside one clock where a chain stays in one domain.
-tests/prove_scan_select.sh proves it from the kit's Liberty function of the
-scan flop: two flops with one D and SE at 0 and different SI never part
+tests/prove_scan_select.sh proves it from the kit's Liberty function of
+every scan flop of the kit: two flops with one D and SE at 0 and different SI never part
 (temporal induction in Yosys), and with SE at 1 they do, which the check's
 fault case shows.
 ``shift`` times the chains.
+
+In ``shift`` no scan flop takes D, because ``scan_en`` is 1 and every SE pin
+is driven from the ``scan_en`` port. The shift constraints make every path to
+a scan flop's D pin a false path, since the kit's scan flops keep their D
+checks whatever SE holds and the three trees, all clocked by ``scan_clk`` in
+this mode, would otherwise get hold cells for a capture that never happens.
+``tests/prove_scan_select.sh --pin D`` proves it for every scan flop of the
+kit (SDFH and SDFL, each flavour): two flops with one SI and SE at 1 and
+different D never part, and with SE at 0 they do, which its fault case
+shows. ``shift`` keeps its checks at the SI pins, the lockup latches, the
+clock gates' enables, the plain flops (reset synchronizers and divider), the
+SRAM pins and the ports; ``func`` times the D paths.
 
 ``scan_en`` reaches about 7,800 SE pins. It is built as a tree of its own at
 stitching: the port buffer, repeaters every 60 um to the root, then levels

@@ -54,8 +54,12 @@ proc added_since {states} {
 # marked dont_touch, such as the designed scan enable tree, are only reported.
 set eco_slew_margin 25               ;# percent below the limit, since the full route added 32% to one net
 set slew_limit 320                   ;# ps, the library's and the specification's limit
-set eco_hold_margin 15.0             ;# ps
-set eco_shift_hold_margin 20.0       ;# ps
+# Hold margins of the ECO sessions. Release 1.0 kept 15 ps (func) and 20 ps (shift) for a full route
+# from a new global route, which moved single endpoints by up to -21.1 ps (func, FF) and -32.0 ps (shift,
+# FF) against the sessions' view of run 017 (closure runs, ECO route trials). The route within the kept
+# guides is meant to move less; 10 ps in both modes is provisional until its movement is measured.
+set eco_hold_margin 10.0             ;# ps, provisional
+set eco_shift_hold_margin 10.0       ;# ps, provisional
 
 proc mend_slews {} {
     global eco_slew_buffer eco_slew_margin slew_limit
@@ -163,8 +167,30 @@ if {$step ne "route"} {
         lappend log [summary "$step unbuffered"]
     }
 
+    # DESIGN
+    # The design repair comes before the SLVT swaps below: the resizer has to be set up before the
+    # database swaps cells under it, or its next command stops with EST-0104 (inconsistent parasitics
+    # state), as the func_SS session of run 019 did with no hold buffer to remove ahead of the swaps.
+    # test_mode is freed while the resizer works, because it leaves nets under case analysis alone. The
+    # resizer does not repair setup here. Without a global route in the session, every resizer move that
+    # swaps a cell crashes in the global router's callback (signal 11 in addDirtyNet), and a global route
+    # on the routed block misses pins (RSZ-0074).
+    set added_design {}
+    if {$corner eq "SS"} {
+        if {$mode eq "func"} {
+            unset_case_analysis [get_ports test_mode]
+        }
+        repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+        mend_slews
+        if {$mode eq "func"} {
+            set_case_analysis 0 [get_ports test_mode]
+        }
+        set added_design [added_since $states]
+        lappend log [summary "$step design"]
+    }
+
     # SETUP
-    # The resizer cannot swap cells in these sessions (see below), so the cells of every path inside the
+    # The resizer cannot swap cells in these sessions (see DESIGN), so the cells of every path inside the
     # setup margin go from LVT to SLVT through the database, which keeps their footprints. The full route
     # moves paths by up to 30 ps: the worst path of run 013 met by 5.5 ps here and missed by 17.3 ps at
     # sign-off. The hold sessions that follow see the faster paths.
@@ -198,25 +224,6 @@ if {$step ne "route"} {
         }
         lappend log "$step cells swapped to SLVT on setup paths: $swapped"
         lappend log [summary "$step swapped"]
-    }
-
-    # DESIGN
-    # test_mode is freed while the resizer works, because it leaves nets under case analysis alone. The
-    # resizer does not repair setup here. Without a global route in the session, every resizer move that
-    # swaps a cell crashes in the global router's callback (signal 11 in addDirtyNet), and a global route
-    # on the routed block misses pins (RSZ-0074).
-    set added_design {}
-    if {$corner eq "SS"} {
-        if {$mode eq "func"} {
-            unset_case_analysis [get_ports test_mode]
-        }
-        repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-        mend_slews
-        if {$mode eq "func"} {
-            set_case_analysis 0 [get_ports test_mode]
-        }
-        set added_design [added_since $states]
-        lappend log [summary "$step design"]
     }
 
     # SETUP-CRITICAL NETS
@@ -258,11 +265,11 @@ if {$step ne "route"} {
     }
 
     # HOLD
-    # The full route at the end moves hold on paths whose wires it replaces, the more the more nets it
-    # routes anew. It took 13 ps in shift from a West port path (run 014: +18.6 ps in the SS session, -2.9
-    # ps at FF at sign-off), and once the shift session had added 5,621 cells it took 7 ps in func from a
-    # dsp to cfg register-port path (run 015: at least +5.2 ps in the FF session, -1.9 ps at sign-off). Both
-    # modes keep a wider margin here than before routing.
+    # The route at the end moves hold on paths whose wires it replaces. A full route from a new global
+    # route took 13 ps in shift from a West port path (run 014: +18.6 ps in the SS session, -2.9 ps at FF
+    # at sign-off), and once the shift session had added 5,621 cells it took 7 ps in func from a dsp to
+    # cfg register-port path (run 015: at least +5.2 ps in the FF session, -1.9 ps at sign-off). The
+    # margins above stand for the route's movement.
     set before_hold [dict create]
     foreach inst [$block getInsts] {
         dict set before_hold [$inst getName] 1
@@ -343,22 +350,74 @@ if {$step ne "route"} {
 }
 
 # ROUTE
-# Every signal wire is destroyed and the block is routed again in full. With the wires of unchanged nets
-# kept, the detailed router routes every net again on top of them, its violations grow into the
-# millions, and it crashes in its connectivity check.
+# The sessions above destroyed the wires of each net whose pins they added, moved or swapped. The global
+# router loads the guides of the routed block and routes the changed nets alone: it routes a net again
+# only when its pins moved after it loaded the guides, so each changed net lets go of one pin while the
+# guides are read and takes it back after. Every other net keeps its guides.
+#   ECO_ROUTE=guides (the default): every signal wire goes, and the detailed router routes the block
+#     again within the kept guides, so an unchanged net takes the path it had.
+#   ECO_ROUTE=changed: only the changed nets are routed, and every other net keeps its wires. The
+#     detailed router then routes every net again on top of the kept wires, ends with 2.3 million
+#     violations and stops with signal 11 in its connectivity check, with or without guides on the
+#     unchanged nets (both tried on release 1.0's database; closure runs, ECO route trials). Kept as
+#     the case that shows it.
+#   ECO_ROUTE=full: every signal wire goes and the block is routed again from a new global route, as in
+#     release 1.0.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "guides"}]
+if {$eco_route ni {guides changed full}} {
+    error "ECO_ROUTE must be guides, changed or full"
+}
 read_db $build_dir/$input
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+set_thread_count $threads
+
+proc routable {net} {
+    return [expr {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+}
+
+proc destroy_wires {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
-global_route -congestion_report_file $report_dir/congestion_eco.rpt -verbose
-
-set_thread_count $threads
+if {$eco_route eq "full"} {
+    destroy_wires
+    global_route -congestion_report_file $report_dir/congestion_eco.rpt -verbose
+    set routed_nets [llength [$block getNets]]
+} else {
+    set changed {}
+    foreach net [$block getNets] {
+        if {[routable $net] && [$net getWire] eq "NULL"} {
+            lappend changed $net
+        }
+    }
+    set held {}
+    foreach net $changed {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            lappend held $iterm $net
+        }
+    }
+    write_guides $build_dir/eco_routed.guide
+    read_guides $build_dir/eco_routed.guide
+    global_route -start_incremental
+    foreach {iterm net} $held {
+        $iterm connect $net
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt -verbose
+    file delete $build_dir/eco_routed.guide
+    set routed_nets [llength $changed]
+    if {$eco_route eq "guides"} {
+        destroy_wires
+    }
+}
+puts "ECO route ($eco_route): global routes of $routed_nets nets"
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 
 # CHECKS
@@ -390,7 +449,7 @@ foreach session [lrange $steps 0 end-1] {
     }
     close $file
 }
-lappend log "route violations $violations, unrouted nets [llength $unrouted]"
+lappend log "route ($eco_route), global routes of $routed_nets nets: violations $violations, unrouted nets [llength $unrouted]"
 write_list $report_dir/eco.txt $log
 write_list $report_dir/hold_cells_eco.txt [lsort -unique $hold_cells]
 

@@ -64,6 +64,36 @@ if {[llength $stages]} {
     }
 }
 
+# SESSION LISTS
+# Each repair session (a mode and corner of a stage) lists the hold cells that it added, so that each
+# class's count has a cause. A cell of the combined list that no session list names is a problem;
+# a session list's cell that a later session removed is only counted as removed.
+set session_of {}
+set sessions {}
+set session_removed {}
+foreach stage {repair route eco} {
+    foreach path [lsort [glob -nocomplain [file join [file dirname $hold_list] hold_${stage}_*.txt]]] {
+        set session "$stage [string map {hold_ {}} [string range [file rootname [file tail $path]] [string length hold_${stage}_] end]]"
+        lappend sessions $session
+        foreach name [read_names $path] {
+            if {![dict exists $stage_of $name]} {
+                dict incr session_removed $session
+            } elseif {[dict exists $session_of $name]} {
+                lappend problems "$name is in both the [dict get $session_of $name] and the $session session lists"
+            } else {
+                dict set session_of $name $session
+            }
+        }
+    }
+}
+if {[llength $sessions]} {
+    foreach name $cells {
+        if {![dict exists $session_of $name]} {
+            lappend problems "$name is in no session list"
+        }
+    }
+}
+
 # CLOCK DOMAINS
 # A register belongs to the tree of the clock mux that its clock pin reaches, through gates and buffers.
 proc clock_pin {inst} {
@@ -361,6 +391,7 @@ if {[info exists ::env(HOLD_SPOIL)] && $::env(HOLD_SPOIL) eq "1"} {
 }
 
 set counts {}
+set session_counts {}
 set areas {}
 foreach name $cells {
     set inst [$block findInst $name]
@@ -387,6 +418,10 @@ foreach name $cells {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
     set stage [dict get $stage_of $name]
+    if {[dict exists $session_of $name]} {
+        dict incr session_counts [list [dict get $session_of $name] $class]
+        dict incr session_counts [list [dict get $session_of $name] total]
+    }
     foreach key [list [list $class total] [list $class $stage] [list total total] [list total $stage]] {
         dict incr counts $key
         if {![dict exists $areas $key]} {
@@ -452,5 +487,26 @@ foreach stage $stages {
     append line [format " %7d" [expr {[dict exists $removed $stage] ? [dict get $removed $stage] : 0}]]
 }
 puts $file $line
+
+# By session: the cells that each mode and corner of each stage added, by class, that are still in the
+# block.
+if {[llength $sessions]} {
+    puts $file ""
+    set header [format "%-24s" session]
+    foreach {class label} [concat $class_names {total total}] {
+        append header [format " %8s" $class]
+    }
+    append header [format " %8s" removed]
+    puts $file $header
+    foreach session $sessions {
+        set line [format "%-24s" $session]
+        foreach {class label} [concat $class_names {total total}] {
+            set key [list $session $class]
+            append line [format " %8d" [expr {[dict exists $session_counts $key] ? [dict get $session_counts $key] : 0}]]
+        }
+        append line [format " %8d" [expr {[dict exists $session_removed $session] ? [dict get $session_removed $session] : 0}]]
+        puts $file $line
+    }
+}
 close $file
 puts [exec cat $report]

@@ -63,6 +63,8 @@ step four_state_reset bash tests/run_reset_xcheck.sh
 step four_state_reset_catches_fault fails bash tests/run_reset_xcheck.sh --fault
 step scan_select_proof bash tests/prove_scan_select.sh
 step scan_select_proof_catches_fault fails bash tests/prove_scan_select.sh --fault
+step scan_capture_proof bash tests/prove_scan_select.sh --pin D
+step scan_capture_proof_catches_fault fails bash tests/prove_scan_select.sh --pin D --fault
 
 # FUNCTION
 step signoff_function signoff_partial build/signoff/check-function --only lock,design,bench,coverage,mutants
