@@ -756,3 +756,167 @@ build/masbate_cfo/views/masbate_cfo_*.lib``), although the six files were
 there and that run's own ``rebuilt`` check had passed on them. Both runs
 were stopped and started again a few minutes later, on the unchanged
 folder, and ``rebuilt`` then passed (7 of 7). The cause was not found.
+
+ECO route trials on release 1.0's database
+------------------------------------------
+
+Release 1.0's ECO stage routes the whole block again after its repairs,
+from a new global route, because a route of the changed nets alone had
+crashed the detailed router (ECO stage, above). The trials below ran
+in scratch sessions on run 017's ``eco_shift_FF.odb`` (release 1.0's last
+ECO session: 12,463 nets without wires after the repairs, every other net
+with its routed wires and guides), with 6 threads, other runs on the machine.
+
+Global routing of the changed nets alone works. ``global_route
+-start_incremental`` on a database read from disk loads no routes (0 um,
+``rerouting 0 nets``); after ``write_guides`` and ``read_guides`` it holds the
+routed block's guides (638,218 um), but still routes no net, because a net
+whose pins have not moved since the guides were read is not routed again.
+With one pin of each changed net disconnected while the guides are read and
+connected again after ``-start_incremental``, ``-end_incremental`` routed
+exactly the 12,463 changed nets in 34 s.
+
+The detailed router does not route them alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - guides given
+     - first iteration
+     - end
+   * - A: changed nets, other nets keep wires and guides
+     - 1,028,459 (every net)
+     - 891,792 violations at 30%, 2,260,280 at 100%
+     - 14,321 ``pin not visited``, 1,285 ``checkConnectivity break``, then killed by a signal (its output cut mid-line)
+   * - B: as A, guides cleared on the 109,520 unchanged nets
+     - 90,424 (changed nets)
+     - 891,959 at 30%, 2,260,452 at 100%
+     - 14,335 ``pin not visited``, 1,293 ``checkConnectivity break``, exit 139
+   * - C: guides kept, every wire destroyed, the block routed again within them
+     - 1,028,459
+     - 18,425 violations after the first iteration, falling in the second
+     - stopped by the kernel (exit 137, out of memory with two other routes on the machine)
+
+In A and B the router's track assignment and first iteration ran over every
+net (457,281 vertical track wires in A, 41,770 in B), and the nets it then
+reported broken were unchanged ones: all 300 sampled from the
+``checkConnectivity`` list, and 297 of 300 from the ``pin not visited`` list,
+still had their kept wires (the other 3 were gone after the repairs). The
+kept wiring itself is not the cause: the router's own check (``check_drc``)
+on the routed database found 410 markers (242 end-of-line keep-out, 70 metal
+spacing, 64 corner spacing, 23 end-of-line spacing, 11 minimum width) in
+334 s. One reading, not proved: pin access is computed anew with the new
+cells in place, and a kept wire that ends at an access point of the first
+route no longer reaches the pin as the router now sees it. DRT-1231 did not
+appear.
+
+Measured against the ECO sessions' own view (extracted wires, placement
+estimate on the changed nets) of the same database, release 1.0's full route
+from a new global route moved single endpoints as follows (scratch sessions,
+one corner each, endpoints below 60 ps of hold or 150 ps of setup slack in
+both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - check
+     - endpoints
+     - worst change
+     - 1st percentile
+     - median
+   * - ``func`` SS
+     - setup
+     - 808
+     - -39.4 ps
+     - -21.1 ps
+     - -1.0 ps
+   * - ``func`` SS
+     - hold
+     - 515
+     - -6.1 ps
+     - -5.4 ps
+     - -0.2 ps
+   * - ``func`` FF
+     - hold
+     - 5,664
+     - -21.1 ps
+     - -7.5 ps
+     - 0.0 ps
+   * - ``shift`` SS
+     - hold
+     - 2,847
+     - -12.0 ps
+     - -4.0 ps
+     - -0.2 ps
+   * - ``shift`` FF
+     - hold
+     - 13,668
+     - -32.0 ps
+     - -5.4 ps
+     - 0.0 ps
+
+Release 1.0's margins of 15 ps (``func``) and 20 ps (``shift``) did not
+cover the worst single movements; sign-off passed because those endpoints
+had slack to spare. The same measurement of the route within the kept
+guides (trial C) is not made, since the trial was stopped.
+
+Run 019: no shift checks on scan-flop D pins, ECO routed within the kept guides (stopped)
+---------------------------------------------------------------------------------------------
+
+Toward release 1.1, on the files of release 1.0.1 plus three changes: the
+shift constraints make every path to a scan flop's D pin a false path
+(proved by ``tests/prove_scan_select.sh --pin D``), the ECO stage routes
+within the kept guides (``ECO_ROUTE=guides``, see ECO route trials above)
+and repairs hold to a provisional 10 ps in both modes, and the ECO's design
+repair comes before its SLVT swaps. It restarted from run 017's clock-tree
+database (release 1.0's, unchanged up to there) with 6 threads, other runs
+on the machine. Scratch build, not a ``make signoff``.
+
+The repair and route stages added these hold cells, against run 017's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - run 017
+     - run 019
+   * - repair, ``func`` SS / FF
+     - 393 / 700
+     - 393 / 700
+   * - repair, ``shift`` FF / SS
+     - 2,627 / 0
+     - 712 / 0
+   * - route, ``func`` FF / SS
+     - 0 / 0
+     - 2 / 0
+   * - route, ``shift`` FF / SS
+     - 70 / 0
+     - 52 / 0
+   * - ECO, ``func`` SS / FF
+     - 2 / 247
+     - 0 / 44
+   * - ECO, ``shift`` SS / FF
+     - 2 / 5,549
+     - 0 / 71
+
+That is 1,974 hold cells against 9,555, about 1.0% of the cell area at run
+017's mean hold-cell size (not measured on this run). The false path took
+1,915 cells from the shift repair before routing. Run 017's classes of that
+session were 552 scan-chain hops, 519 cfg to dsp, 1,109 mac crossings, 305
+ports, 106 other and 1 clock generator (Run 017, hold-cell classes); run
+019's were not classified, since it has no final database. The ECO sessions
+added 115 cells instead of 5,800, from the lower margin. Setup in ``func`` at
+SS read -26.9 ps on the global routes (run 017: -35.8) and +30.4 ps in the
+ECO's SS session after its SLVT swaps (run 017: +30.2).
+
+The first ECO session stopped with EST-0104 (inconsistent parasitics state)
+in its design repair: with no hold buffer on a setup path to remove, nothing
+had set up the resizer before the database swapped cells under it. The
+design repair now comes first. The ECO route then routed 1,149 changed
+nets globally and began the detailed route within the kept guides; the
+kernel stopped it in the first iteration (out of memory, with three sign-off
+runs on the machine), at 60% with 7,029 violations, in line with trial C.
+The route's movement, the final database, its hold classes and sign-off
+are not made.

@@ -64,21 +64,32 @@ commit and is not signed off: see Open items.
 
 ## Open items
 
-- The ECO stage routes the whole block again after its repairs, since a
-  route of the changed nets alone crashed the router. Its margins (30 ps of
-  setup, 15 ps of hold in func and 20 ps in shift, 25% of slew) stand in
-  for what that route moves (`runs/closure.rst`, runs 014 to 016). The 20 ps
-  shift margin added 5,549 hold cells, most of the 4.68% share.
+- Release 1.1 (hold-fix recovery) is in progress on main and not built or
+  signed off; release 1.0.1 above is the signed-off state. Main's flow now
+  differs from the release in three places (`runs/closure.rst`, ECO route
+  trials and Run 019):
+  - `shift` makes every path to a scan flop's D pin a false path, proved for
+    every scan flop of the kit by `tests/prove_scan_select.sh --pin D` (and
+    shown failing with SE at 0). On run 019 the shift repair before routing
+    added 712 hold cells instead of 2,627.
+  - The ECO stage routes within the routed block's kept guides, with the
+    changed nets alone routed globally. A detailed route of the changed
+    nets alone, with the other nets' wires kept, still ends with 2.3 million
+    violations and signal 11, with or without guides on the unchanged nets;
+    the full route stays selectable (`ECO_ROUTE=full`).
+  - The ECO hold margins are 10 ps in both modes, provisional: the movement
+    of the route within the kept guides is not measured yet, and run 019's
+    ECO route was stopped by the kernel (out of memory) before its end.
+  Run 019 reached 1,974 hold cells before its ECO route (9,555 in release
+  1.0.1); its final database, hold classes and sign-off are not made.
+- Release 1.0.1's ECO stage routes the whole block again after its repairs.
+  Its margins (30 ps of setup, 15 ps of hold in func and 20 ps in shift, 25%
+  of slew) stand in for what that route moves, and the 20 ps shift margin
+  added 5,549 of its 9,555 hold cells.
 - Timing models: a top over them reads the AXI4-Lite outputs 40.2 ps worse
   at SS (22.8 ps at FF) than the block, since it cannot remove the
   pessimism on the divider's path shared with `cfg_clk_out`. The reset pins
   and `scan_in` keep the writer's arcs (doc/release.rst, Release 1.0.1).
-- In `shift` the kit's scan flop keeps its D checks with SE held at 1, so
-  the crossings between trees on scan_clk take hold cells. A false hold path
-  to the D pins in `shift`, with a proof like the one for SI in `func`,
-  would free them; it is not made. Run 017's classes show that most of the
-  ECO's shift cells are scan-chain hops (4,785 of 5,800), which `shift`
-  keeps, so such a path would free only part of them.
 - The cfg leaves land about 50 ps after the mean dsp leaf; the reason to
   keep them there is in `runs/closure.rst`.
 - The sign-off drop is fed at every M9 strap and shows only the grid below
