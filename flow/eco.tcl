@@ -54,12 +54,12 @@ proc added_since {states} {
 # marked dont_touch, such as the designed scan enable tree, are only reported.
 set eco_slew_margin 25               ;# percent below the limit, since the full route added 32% to one net
 set slew_limit 320                   ;# ps, the library's and the specification's limit
-# Hold margins of the ECO sessions. Release 1.0 kept 15 ps (func) and 20 ps (shift) for a full route
-# from a new global route, which moved single endpoints by up to -21.1 ps (func, FF) and -32.0 ps (shift,
-# FF) against the sessions' view of run 017 (closure runs, ECO route trials). The route within the kept
-# guides is meant to move less; 10 ps in both modes is provisional until its movement is measured.
-set eco_hold_margin 10.0             ;# ps, provisional
-set eco_shift_hold_margin 10.0       ;# ps, provisional
+# Hold margins of the ECO sessions, from what the route within the kept guides moved in run 019 (last
+# session's view against the extracted route): single endpoints' hold by at most -5.1 ps (func, SS),
+# -10.0 ps (func, FF), -6.4 ps (shift, SS) and -5.4 ps (shift, FF), with 99% of them inside -2.6 ps.
+# Release 1.0's full route from a new global route moved them by up to -32.0 ps and needed 15 and 20 ps.
+set eco_hold_margin 10.0             ;# ps, func FF moved -10.0 ps in run 019
+set eco_shift_hold_margin 10.0       ;# ps, shift SS moved -6.4 ps in run 019
 
 proc mend_slews {} {
     global eco_slew_buffer eco_slew_margin slew_limit
@@ -191,9 +191,10 @@ if {$step ne "route"} {
 
     # SETUP
     # The resizer cannot swap cells in these sessions (see DESIGN), so the cells of every path inside the
-    # setup margin go from LVT to SLVT through the database, which keeps their footprints. The full route
-    # moves paths by up to 30 ps: the worst path of run 013 met by 5.5 ps here and missed by 17.3 ps at
-    # sign-off. The hold sessions that follow see the faster paths.
+    # setup margin go from LVT to SLVT through the database, which keeps their footprints. The route at
+    # the end moves paths: the full route of run 013 took the worst path from +5.5 ps here to -17.3 ps at
+    # sign-off, and the route within the kept guides moved setup at SS by up to -20.0 ps (run 019). The
+    # hold sessions that follow see the faster paths.
     if {$step eq "func_SS"} {
         set db [ord::get_db]
         set swapped 0
@@ -265,11 +266,7 @@ if {$step ne "route"} {
     }
 
     # HOLD
-    # The route at the end moves hold on paths whose wires it replaces. A full route from a new global
-    # route took 13 ps in shift from a West port path (run 014: +18.6 ps in the SS session, -2.9 ps at FF
-    # at sign-off), and once the shift session had added 5,621 cells it took 7 ps in func from a dsp to
-    # cfg register-port path (run 015: at least +5.2 ps in the FF session, -1.9 ps at sign-off). The
-    # margins above stand for the route's movement.
+    # The route at the end moves hold on paths whose wires it replaces: the margins above stand for it.
     set before_hold [dict create]
     foreach inst [$block getInsts] {
         dict set before_hold [$inst getName] 1
