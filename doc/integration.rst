@@ -16,9 +16,11 @@ The figures that depend on a run are marked with it. They come from run
 018, the build of release 1.0.1 (commit 01e0502): one unbroken ``make
 signoff`` from an empty build folder on a clean checkout, with the locked
 limits beside it. Its layout is that of run 016, which built release 1.0, and
-of run 017 (final DEF byte-equal to run 017's), its committed views are the
-ones it built, and its sign-off figures are equal to theirs (Closure runs,
-Run 018).
+of run 017 (final DEF byte-equal to run 017's), and its sign-off figures are
+equal to theirs (Closure runs, Run 018). The Liberty views now committed in
+``views/`` are those of the release 1.1 candidate (run 019; Masbate-CFO
+release 1.0, Release 1.1 candidate), whose outline, pins and abstract are
+unchanged.
 
 Coordinates are in um in the block's own frame, with the origin at the lower
 left corner of the die as drawn.

@@ -278,3 +278,66 @@ Open items of 1.0.1
 - The AXI4-Lite outputs' pessimism above, and the reset pins and ``scan_in``,
   which keep the writer's arcs.
 - The open items of release 1.0 other than the two corrected here.
+
+Release 1.1 candidate
+---------------------
+
+Release 1.1 recovers hold-fix area and power on the signed-off block with
+the RTL, the sign-off bench and its cases unchanged. Main holds it, and it
+is not released yet: the unbroken build of its commit and its ``--release``
+run are still to be made.
+
+Changes from release 1.0.1:
+
+- In ``shift`` every path to a scan flop's D pin is a false path. With
+  ``scan_en`` at 1 the flop's next state is SI, which
+  ``tests/prove_scan_select.sh --pin D`` proves for all 24 scan flops of
+  the kit (and shows failing with SE at 0). The SI pins, the chain paths,
+  the lockup latches, the clock gates' enables, the non-scan flops' D pins
+  and the scan ports keep their checks.
+- The ECO stage keeps the routed block's guides, routes only the changed
+  nets globally, and routes the block again within those guides. Its hold
+  margins, 10 ps in both modes, cover the largest movement that route made
+  in run 019 (-10.0 ps at ``func`` FF).
+- The ECO's design repair comes before its SLVT swaps.
+
+Figures of run 019, against release 1.0.1 (run 018):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1
+     - release 1.1 candidate
+   * - hold-fix cells
+     - 9,555, 4.68% of the cell area
+     - 1,974, 1.00%
+   * - placed cells, cell area
+     - 120,784, 14,897.1 um2
+     - 113,192, 14,343.3 um2
+   * - power at TT, workload run
+     - 96.7 mW
+     - 95.8 mW (SRAMs 52.3 mW, leakage 1.17 mW)
+   * - setup, ``func``, SS
+     - +13.4 ps
+     - +18.4 ps
+   * - hold, worst of both modes at FF
+     - +6.2 ps (``func``)
+     - +8.5 ps (``func``)
+   * - signal wire, vias
+     - 479,522 um, 1,063,043
+     - 471,227 um, 1,017,871
+   * - SLVT share
+     - 1.62%
+     - 1.63%
+
+``signoff run --record`` on run 019's final database gave::
+
+    SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and its figures are in ``runs/signoff.csv``. The committed LEF is unchanged,
+and the six Liberty files are run 019's. Run 020, one ``make signoff`` of
+commit cc91a41 from an empty build folder, rebuilt the same final DEF,
+netlist and views byte for byte. Its sign-off run failed ``rebuilt`` and
+``record`` only, since that commit still carried release 1.0.1's views and
+record (Closure runs, Run 020).

@@ -206,14 +206,24 @@ hold over both modes and all corners).
      - 120,784
    * - 019
      - commit 01e0502 and the shift D-pin false path, ECO within kept guides, from run 017's clock-tree database
-     - ECO sessions; ECO route stopped (out of memory)
-     - +30.4 (ECO session estimate)
-     - n/a
-     - n/a
+     - final database and views; ``signoff run --record``
+     - +18.4
      - 0
-     - n/a
-     - n/a
-     - n/a
+     - +8.5 (func, FF)
+     - 0
+     - 0
+     - 14,343
+     - 113,192
+   * - 020
+     - commit cc91a41 (as run 019), empty build folder, locked limits beside it
+     - one ``make signoff``
+     - +18.4
+     - 0
+     - +8.5 (func, FF)
+     - 0
+     - 0
+     - 14,343
+     - 113,192
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 019, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 018, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 020, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 018, recorded with ``signoff run --record``.

@@ -862,8 +862,8 @@ cover the worst single movements; sign-off passed because those endpoints
 had slack to spare. The same measurement of the route within the kept
 guides (trial C) is not made, since the trial was stopped.
 
-Run 019: no shift checks on scan-flop D pins, ECO routed within the kept guides (stopped)
----------------------------------------------------------------------------------------------
+Run 019: no shift checks on scan-flop D pins, ECO routed within the kept guides
+--------------------------------------------------------------------------------
 
 Toward release 1.1, on the files of release 1.0.1 plus three changes: the
 shift constraints make every path to a scan flop's D pin a false path
@@ -918,5 +918,197 @@ design repair now comes first. The ECO route then routed 1,149 changed
 nets globally and began the detailed route within the kept guides; the
 kernel stopped it in the first iteration (out of memory, with three sign-off
 runs on the machine), at 60% with 7,029 violations, in line with trial C.
-The route's movement, the final database, its hold classes and sign-off
-are not made.
+
+The ECO stage was then run again on the same routed database with the
+committed ECO script (sessions and route, 6 threads). The sessions added the
+same 115 hold cells, and the route within the kept guides ended after four
+iterations with no violation and no unrouted net::
+
+    route (guides), global routes of 1149 nets: violations 0, unrouted nets 0
+
+Movement of the route within the kept guides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each endpoint's slack in the last ECO session's view (extracted wires, the
+placement estimate on the changed nets) was compared with the same endpoint
+after the route, both extracted in scratch sessions, one mode and corner
+each, over the endpoints below 60 ps of hold or 150 ps of setup slack in
+both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - check
+     - endpoints
+     - worst change
+     - 1st percentile
+     - median
+     - full route (release 1.0), worst
+   * - ``func`` SS
+     - setup
+     - 836
+     - -20.0 ps
+     - -14.7 ps
+     - -0.3 ps
+     - -39.4 ps
+   * - ``func`` SS
+     - hold
+     - 1,382
+     - -5.1 ps
+     - -2.6 ps
+     - 0.0 ps
+     - -6.1 ps
+   * - ``func`` FF
+     - hold
+     - 5,799
+     - -10.0 ps
+     - -1.9 ps
+     - 0.0 ps
+     - -21.1 ps
+   * - ``shift`` SS
+     - hold
+     - 6,540
+     - -6.4 ps
+     - -1.8 ps
+     - 0.0 ps
+     - -12.0 ps
+   * - ``shift`` FF
+     - hold
+     - 8,585
+     - -5.4 ps
+     - -1.8 ps
+     - 0.0 ps
+     - -32.0 ps
+
+The route within the kept guides moves hold by a third of what the full
+route moved, and never by more than the 10 ps margin of the sessions. The
+ECO script now gives these figures as the reason for its margins (10 ps in
+both modes, unchanged). The worst hold slacks moved from +13.1 to +13.9 ps
+(``func`` SS), +8.9 to +8.5 ps (``func`` FF), +11.1 to +14.9 ps (``shift``
+SS) and +10.0 to +9.2 ps (``shift`` FF), and the worst setup slack at SS
+from +30.5 to +18.4 ps.
+
+Sign-off timing
+~~~~~~~~~~~~~~~
+
+``signoff run --only timing,clocks,electrical`` on the final database
+passed 8 checks (slack 42 of 42, constrained, clocks, exceptions, sdc,
+parasitics, electrical, corners), against release 1.0.1 (run 018):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 018
+     - run 019
+   * - setup, ``func``, SS / TT / FF
+     - +13.4 / +158.2 / +223.3 ps
+     - +18.4 / +227.0 / +284.5 ps
+   * - hold, ``func``, SS / TT / FF
+     - +17.6 / +13.1 / +6.2 ps
+     - +13.9 / +14.3 / +8.5 ps
+   * - setup, ``shift``, SS / TT / FF
+     - +867.3 / +888.0 / +900.7 ps
+     - +868.9 / +889.3 / +901.9 ps
+   * - hold, ``shift``, SS / TT / FF
+     - +23.3 / +21.7 / +11.9 ps
+     - +14.9 / +15.5 / +9.2 ps
+   * - placed cells, cell area
+     - 120,784, 14,897.1 um2
+     - 113,192, 14,343.3 um2
+   * - SLVT cells
+     - 1,957
+     - 1,845
+
+Hold-cell classes
+~~~~~~~~~~~~~~~~~
+
+``flow/hold_classes.tcl`` on the final database ran to the end, with
+1,974 hold cells, 143.9 um2 or 1.00% of the standard-cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - share
+     - repair
+     - route
+     - ECO
+     - run 014
+   * - scan-chain hops
+     - 682
+     - 0.35%
+     - 560
+     - 51
+     - 71
+     - 665
+   * - ports
+     - 662
+     - 0.34%
+     - 654
+     - 1
+     - 7
+     - 852
+   * - other
+     - 510
+     - 0.26%
+     - 487
+     - 2
+     - 21
+     - 609
+   * - mac crossings
+     - 107
+     - 0.05%
+     - 103
+     - 0
+     - 4
+     - 1,172
+   * - dsp to cfg
+     - 12
+     - 0.01%
+     - 0
+     - 0
+     - 12
+     - 2
+   * - cfg to dsp
+     - 0
+     - 0.00%
+     - 0
+     - 0
+     - 0
+     - 530
+   * - clock generator
+     - 1
+     - 0.00%
+     - 1
+     - 0
+     - 0
+     - n/a
+
+By session, the repair before routing added 700 cells at ``func`` FF (62
+mac, 284 ports, 354 other), 393 at ``func`` SS (261 ports, 132 other) and
+712 at ``shift`` FF (560 chain hops, 41 mac, 109 ports, 1 other, 1 clock
+generator). The route's sessions added 54 (51 chain hops) and the ECO's 115
+(71 chain hops in ``shift`` FF, 44 in ``func`` FF).
+
+The chain hops are the largest class. Every hop that got a hold cell joins
+two flops on different clock leaves: the chains cross from one leaf net to
+another 4,129 times in 7,879 flop-to-flop hops, over 422 leaf nets of about
+20 flops each, and 613 of those crossings carry hold cells, against none of
+the 3,748 hops that stay on one leaf. The capture clock arrives later than
+the launch clock on 549 of the 613 (median 4.8 ps, 90th percentile 14.4 ps,
+in ``shift`` at FF). The chains are stitched by location after placement,
+before the clock trees exist, so their order ignores the leaves. Ordering
+each chain by leaf after the clock tree would leave at most one crossing per
+leaf and chain boundary, and the class with it; that is not done in this
+run (see the open items of the README).
+
+The ports class is set by the clock, not by the distance to the pins: the
+inputs carry a minimum input delay of 0 ps, and their registers are clocked
+at FF a mean 59 ps (mac_clk), 173 ps (dsp_clk) and 197 ps (cfg_clk) after
+the clock pins, so every input needs about that much delay whatever its wire
+length. cfg to dsp fell from 530 to 0 and the mac
+crossings from 1,172 to 107, since the ``shift`` checks on functional D
+pins that caused them are gone.

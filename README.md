@@ -10,92 +10,90 @@ signed off at 1.0625 GHz in a functional and a scan-shift mode.
 
 ![routed design](runs/routed.png)
 
-The picture is the routed design of run 016, release 1.0, whose layout release
-1.0.1 keeps (eight SRAMs along the south edge
-in back-to-back pairs, the monitor keep-out north of centre, signal routing
-on M2 to M7).
+The picture is the routed design of runs 019 and 020, the release 1.1
+candidate on main (eight SRAMs along the south edge in back-to-back pairs,
+the monitor keep-out north of centre, signal routing on M2 to M7). Its
+floorplan, pins and abstract are those of release 1.0.
 
 **Status: signed off, release 1.0.1 (commit 01e0502, doc/release.rst).**
 Run 018 built it with one unbroken `make signoff THREADS=8` from a clean
-checkout with an empty build folder and the locked limits beside it, in
-5 h 07 min. Its sign-off run, with `lock` judged, gave
+checkout with an empty build folder and the locked limits beside it. Its
+sign-off run, with `lock` judged, gave
 `SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults`, and the project checks passed 15 of 15.
-`signoff run --release` on its database, in a run of its own, gave
-`SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults`, and `signoff run --record` wrote its figures to
-`runs/signoff.csv` (byte-equal to the committed file, run 016's). Release 1.0.1 corrects release 1.0's timing models and
-hold-cell class check and keeps its layout: run 018's final DEF is
-byte-equal to run 017's, which rebuilt release 1.0, and its sign-off figures
-equal run 016's, the run that built release 1.0. The figures below are from
-run 018 (`runs/closure.rst`).
+`signoff run --release` on its database gave the same verdict.
 
-Work toward release 1.1 (hold-fix recovery) is on main after the release
-commit and is not signed off: see Open items.
+**Main: release 1.1 candidate, not yet signed off as a release.** Main
+recovers hold-fix area with the function unchanged (doc/release.rst,
+Release 1.1 candidate). Run 019 built it from release 1.0's clock-tree
+database, and `signoff run --record` on its final database gave
+`SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record`. The views and `runs/signoff.csv` on main are
+that run's. Run 020, one unbroken `make signoff THREADS=8` of commit cc91a41
+(the same flow, with release 1.0.1's views and record still committed) from
+an empty build folder, gave a final DEF and views byte-equal to run 019's.
+The unbroken build of the candidate commit with its own views and record,
+and its `--release` run, are not made yet. The main column below is run
+019's sign-off and run 020's project checks (`runs/closure.rst`).
 
 ## Targets
 
-| target | limit | measured, run 018 | source |
-|---|---|---|---|
-| throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | sign-off bench, workload run |
-| first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | sign-off bench, all runs |
-| NCO phase to next update, phase accumulator | at most 10 cycles, one cycle | 8 cycles, one cycle | `tests/run_loop_engine.sh` |
-| setup, `func`, SS / TT / FF | met | +13.4 / +158.2 / +223.3 ps | sign-off |
-| setup, `shift`, SS | met | +867.3 ps | sign-off |
-| hold, `func`, SS / TT / FF | met | +17.6 / +13.1 / +6.2 ps | sign-off |
-| hold, `shift`, SS / TT / FF | met | +23.3 / +21.7 / +11.9 ps | sign-off |
-| setup and hold uncertainty | 28 ps and 10 ps | in both SDCs | sign-off `sdc` check |
-| hold-fix cells | at most 10% of cell area | 4.68% (9,555 cells) | `flow/measure_targets.tcl` |
-| skew per domain | 80 ps | dsp 52.4, cfg 5.2, mac 7.5 ps | `flow/measure_targets.tcl` |
-| insertion delay | 350 ps, 420 ps for cfg_clk | dsp 323.8, cfg 364.8, mac 106.2 ps | `flow/measure_targets.tcl` |
-| port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | sign-off `clocks` |
-| SLVT share of cells | at most 25% | 1.62% | `flow/measure_targets.tcl` |
-| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap; 1.8% with 10 um bumps at a 50 um pitch (placement estimate, run 004) | sign-off `ir` |
-| slew | Liberty's 320 ps | met | sign-off `electrical` |
-| outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | sign-off `goals` |
-| utilization at the floorplan | measured against the 54% start | 56.84% | floorplan report |
-| keep-out, pin sides, macro orientation, signal layers | as specified | all met | floorplan check and sign-off `routing` |
-| scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | `tests/run_scan_shift.sh` |
-| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | `tests/run_reset_xcheck.sh` |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | sign-off |
-| equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | sign-off |
-| size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 120,784 placed | sign-off `size` |
-| line and branch coverage | 90% | 99.9% and 99.8% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 018's database: views check passes, no port better than flat timing, AXI4-Lite outputs 40.2 ps worse at SS |  `tests/check_views.sh`, sign-off `rebuilt` |
+| target | limit | release 1.0.1, run 018 | main, runs 019 and 020 | source |
+|---|---|---|---|---|
+| throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | 1.0 | sign-off bench, workload run |
+| first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | 2H + 56 | sign-off bench, all runs |
+| NCO phase to next update, phase accumulator | at most 10 cycles, one cycle | 8 cycles, one cycle | same RTL | `tests/run_loop_engine.sh` |
+| setup, `func`, SS / TT / FF | met | +13.4 / +158.2 / +223.3 ps | +18.4 / +227.0 / +284.5 ps | sign-off |
+| setup, `shift`, SS | met | +867.3 ps | +868.9 ps | sign-off |
+| hold, `func`, SS / TT / FF | met | +17.6 / +13.1 / +6.2 ps | +13.9 / +14.3 / +8.5 ps | sign-off |
+| hold, `shift`, SS / TT / FF | met | +23.3 / +21.7 / +11.9 ps | +14.9 / +15.5 / +9.2 ps | sign-off |
+| setup and hold uncertainty | 28 ps and 10 ps | in both SDCs | in both SDCs | sign-off `sdc` check |
+| hold-fix cells | at most 10% of cell area | 4.68% (9,555 cells) | 1.00% (1,974 cells) | `flow/measure_targets.tcl`, `flow/hold_classes.tcl` |
+| skew per domain | 80 ps | dsp 52.4, cfg 5.2, mac 7.5 ps | dsp 51.7, cfg 6.8, mac 7.7 ps | `flow/measure_targets.tcl` |
+| insertion delay | 350 ps, 420 ps for cfg_clk | dsp 323.8, cfg 364.8, mac 106.2 ps | dsp 323.3, cfg 354.4, mac 105.4 ps | `flow/measure_targets.tcl` |
+| port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | met | sign-off `clocks` |
+| SLVT share of cells | at most 25% | 1.62% | 1.63% | `flow/measure_targets.tcl` |
+| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap | 0.39% fed at every M9 strap | sign-off `ir` |
+| power, TT, workload run | none in the specification; release 1.1 aims below release 1.0 | 96.7 mW | 95.8 mW | sign-off `power` |
+| slew | Liberty's 320 ps | met | met | sign-off `electrical` |
+| outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | same | sign-off `goals` |
+| utilization at the floorplan | measured against the 54% start | 56.84% | same floorplan | floorplan report |
+| keep-out, pin sides, macro orientation, signal layers | as specified | all met | all met | floorplan check and sign-off `routing` |
+| scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | same chains | `tests/run_scan_shift.sh` |
+| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | see run 020 | `tests/run_reset_xcheck.sh` |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
+| equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | pass | sign-off |
+| size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 120,784 placed | 108,650 synthesized, 113,192 placed | sign-off `size` |
+| line and branch coverage | 90% | 99.9% and 99.8% | 99.9% and 99.8% | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 018's database, views check passes | models of run 019's database (LEF unchanged), views check: see run 020 | `tests/check_views.sh`, sign-off `rebuilt` |
 
 ## Open items
 
-- Release 1.1 (hold-fix recovery) is in progress on main and not built or
-  signed off; release 1.0.1 above is the signed-off state. Main's flow now
-  differs from the release in three places (`runs/closure.rst`, ECO route
-  trials and Run 019):
-  - `shift` makes every path to a scan flop's D pin a false path, proved for
-    every scan flop of the kit by `tests/prove_scan_select.sh --pin D` (and
-    shown failing with SE at 0). On run 019 the shift repair before routing
-    added 712 hold cells instead of 2,627.
-  - The ECO stage routes within the routed block's kept guides, with the
-    changed nets alone routed globally. A detailed route of the changed
-    nets alone, with the other nets' wires kept, still ends with 2.3 million
-    violations and signal 11, with or without guides on the unchanged nets;
-    the full route stays selectable (`ECO_ROUTE=full`).
-  - The ECO hold margins are 10 ps in both modes, provisional: the movement
-    of the route within the kept guides is not measured yet, and run 019's
-    ECO route was stopped by the kernel (out of memory) before its end.
-  Run 019 reached 1,974 hold cells before its ECO route (9,555 in release
-  1.0.1); its final database, hold classes and sign-off are not made.
-- Release 1.0.1's ECO stage routes the whole block again after its repairs.
-  Its margins (30 ps of setup, 15 ps of hold in func and 20 ps in shift, 25%
-  of slew) stand in for what that route moves, and the 20 ps shift margin
-  added 5,549 of its 9,555 hold cells.
-- Timing models: a top over them reads the AXI4-Lite outputs 40.2 ps worse
-  at SS (22.8 ps at FF) than the block, since it cannot remove the
-  pessimism on the divider's path shared with `cfg_clk_out`. The reset pins
-  and `scan_in` keep the writer's arcs (doc/release.rst, Release 1.0.1).
+- Release 1.1 is not built as a release: the unbroken `make signoff` of the
+  candidate commit, with its own views and record committed, and its
+  `--release` run are still to be made. Run 020 showed the flow rebuilding
+  run 019's layout exactly from an empty build folder.
+- Scan-chain hops are the largest hold-cell class on main (682 cells,
+  0.35% of the cell area). Every hop that needs a hold cell joins flops on
+  two different clock leaves, and the chains, stitched by location before
+  the clock tree exists, change leaf 4,129 times in 7,879 hops. Ordering
+  each chain by leaf after the clock tree is not done (`runs/closure.rst`,
+  Run 019).
+- The ECO route is a detailed route of the whole block within the kept
+  guides, with only the changed nets routed globally. A detailed route of
+  the changed nets alone, with the other wires kept, ends with 2.3 million
+  violations and signal 11 (`runs/closure.rst`, ECO route trials); it stays
+  selectable as `ECO_ROUTE=changed`, and the release 1.0 route as
+  `ECO_ROUTE=full`.
+- Timing models: a top over them reads the AXI4-Lite outputs about 40 ps
+  worse at SS than the block, since it cannot remove the pessimism on the
+  divider's path shared with `cfg_clk_out`. The reset pins and `scan_in`
+  keep the writer's arcs (doc/release.rst, Release 1.0.1).
 - The cfg leaves land about 50 ps after the mean dsp leaf; the reason to
   keep them there is in `runs/closure.rst`.
 - The sign-off drop is fed at every M9 strap and shows only the grid below
   M9; feed points at the real bumps are not configured.
 - Size: the requirements' estimate was 50,000 placed cells; two engines, the
-  smallest legal count, place about 121,000 (specification, Cell budget).
+  smallest legal count, place about 113,000 (specification, Cell budget).
 
 ## Layout of the repository
 
