@@ -226,4 +226,4 @@ hold over both modes and all corners).
      - 113,192
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 020, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 018, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 020, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 019, recorded with ``signoff run --record``.

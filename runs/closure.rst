@@ -1112,3 +1112,52 @@ the clock pins, so every input needs about that much delay whatever its wire
 length. cfg to dsp fell from 530 to 0 and the mac
 crossings from 1,172 to 107, since the ``shift`` checks on functional D
 pins that caused them are gone.
+
+Views and record
+~~~~~~~~~~~~~~~~
+
+``make views`` on the final database wrote a LEF equal to the committed
+one and six new Liberty files. With those in ``views/``, ``signoff run
+--record`` on the final database, in a run of its own, ended after 31 min
+with::
+
+    SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Power at TT on the workload run was 95.8 mW (release 1.0.1: 96.7 mW), of
+which 52.3 mW in the SRAMs, 26.6 mW combinational (27.6), 11.7 mW
+sequential (11.6) and 5.2 mW clock (5.2), with 1.17 mW of leakage (1.18).
+The signal wire was 471,227 um with 1,017,871 vias (479,522 and 1,063,043),
+the static drop 0.39%, and DRC, LVS and the router clean.
+
+Run 020: the flow of run 019, one unbroken build
+------------------------------------------------
+
+One ``make signoff THREADS=8`` of commit cc91a41 (the flow of run 019) from
+a clean clone with an empty build folder and the locked limits beside the
+checkout, while run 019's ECO, views and record ran beside it. It took 4 h 03 min: the flow
+to the views 3 h 09 min, the sign-off run and project checks 54 min.
+
+Its ECO sessions read the same figures as run 019's, and its final DEF,
+netlist and six Liberty views are byte-equal to run 019's, although run 019
+ran its repair, route and ECO stages with 6 threads. Every sign-off figure
+equals run 019's record. Its sign-off run ended::
+
+    FAIL  rebuilt      1 of 7 items passed, 2 s
+    FAIL  record       13 of 17 items passed, 0 s
+    SIGNOFF FAIL masbate_cfo (not signed off): 28 passed; failed: rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+Both failures compare the build with files that the commit still held from
+release 1.0.1: the six Liberty files (the LEF was equal), and
+``runs/signoff.csv``, whose cell area (14,897 against 14,343 um2), timed
+and excepted endpoints and exception count moved by more than 2%. The views
+and record of run 019 are now committed, so a build of the next commit is
+compared with these figures.
+
+The project checks passed 15 of 15, with each check's spoiled case failing
+as it must. The views check passed 32 groups with no port better over the
+models than in the block; the AXI4-Lite outputs read 39.3 ps worse at SS
+and 22.5 ps at FF, as in release 1.0.1. The scan shift simulation flushed
+16 chains, the four-state reset simulation found 13 of 13 control outputs
+known on the final netlist, the routed ``scan_en`` tree's worst slew at SS
+was 84.7 ps (``u_coarse_gate`` SE pin), and the target measurement and hold
+classes gave run 019's figures (hold-fix 1.00%, SLVT 1.63%).

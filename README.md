@@ -58,13 +58,13 @@ and its `--release` run, are not made yet. The main column below is run
 | utilization at the floorplan | measured against the 54% start | 56.84% | same floorplan | floorplan report |
 | keep-out, pin sides, macro orientation, signal layers | as specified | all met | all met | floorplan check and sign-off `routing` |
 | scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | same chains | `tests/run_scan_shift.sh` |
-| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | see run 020 | `tests/run_reset_xcheck.sh` |
+| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | 13 of 13, final netlist (run 020) | `tests/run_reset_xcheck.sh` |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
 | equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | pass | sign-off |
 | size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 120,784 placed | 108,650 synthesized, 113,192 placed | sign-off `size` |
 | line and branch coverage | 90% | 99.9% and 99.8% | 99.9% and 99.8% | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 018's database, views check passes | models of run 019's database (LEF unchanged), views check: see run 020 | `tests/check_views.sh`, sign-off `rebuilt` |
+| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 018's database, views check passes | models of run 019's database (LEF unchanged), views check passes (run 020), AXI4-Lite outputs 39.3 ps worse at SS | `tests/check_views.sh`, sign-off `rebuilt` |
 
 ## Open items
 
@@ -137,8 +137,8 @@ run signoff/masbate_cfo.toml` and the project checks (`tests/project_checks.sh`:
 scan shift simulation and four-state reset simulation on the final netlist,
 the target measurement, the routed slew of the scan_en tree and of every net
 above 64 loads, the hold cells by class, and each check's failure on a bad
-input). It takes about 115 minutes on 8 threads on an idle machine (run 016; run 018
-took 5 h 07 min beside other runs) and runs outside CI.
+input). It takes about 115 minutes on 8 threads on an idle machine (run 016; runs 018 and 020
+took 5 h 07 min and 4 h 03 min beside other runs) and runs outside CI.
 
 The stages are make targets that rerun when the content of their inputs
 changes: `synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `repair`,
