@@ -981,8 +981,9 @@ both:
      - 0.0 ps
      - -32.0 ps
 
-The route within the kept guides moves hold by a third of what the full
-route moved, and never by more than the 10 ps margin of the sessions. The
+The route within the kept guides moved hold less than release 1.0's full
+route in every mode and corner (a sixth of it at ``shift`` FF), and never by
+more than the 10 ps margin of the sessions. The
 ECO script now gives these figures as the reason for its margins (10 ps in
 both modes, unchanged). The worst hold slacks moved from +13.1 to +13.9 ps
 (``func`` SS), +8.9 to +8.5 ps (``func`` FF), +11.1 to +14.9 ps (``shift``
