@@ -15,7 +15,7 @@ candidate on main (eight SRAMs along the south edge in back-to-back pairs,
 the monitor keep-out north of centre, signal routing on M2 to M7). Its
 floorplan, pins and abstract are those of release 1.0.
 
-**Status: signed off, release 1.0.1 (commit 01e0502, doc/release.rst).**
+**Status: signed off, release 1.0.1 (commit 01e0502; Masbate-CFO release 1.0, Release 1.0.1).**
 Run 018 built it with one unbroken `make signoff THREADS=8` from a clean
 checkout with an empty build folder and the locked limits beside it. Its
 sign-off run, with `lock` judged, gave
@@ -23,7 +23,7 @@ sign-off run, with `lock` judged, gave
 `signoff run --release` on its database gave the same verdict.
 
 **Main: release 1.1 candidate, not yet signed off as a release.** Main
-recovers hold-fix area with the function unchanged (doc/release.rst,
+recovers hold-fix area with the function unchanged (Masbate-CFO release 1.0,
 Release 1.1 candidate). Run 019 built it from release 1.0's clock-tree
 database, and `signoff run --record` on its final database gave
 `SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record`. The views and `runs/signoff.csv` on main are
@@ -32,7 +32,7 @@ that run's. Run 020, one unbroken `make signoff THREADS=8` of commit cc91a41
 an empty build folder, gave a final DEF and views byte-equal to run 019's.
 The unbroken build of the candidate commit with its own views and record,
 and its `--release` run, are not made yet. The main column below is run
-019's sign-off and run 020's project checks (`runs/closure.rst`).
+019's sign-off and run 020's project checks (Closure runs, Runs 019 and 020).
 
 ## Targets
 
@@ -76,20 +76,20 @@ and its `--release` run, are not made yet. The main column below is run
   0.35% of the cell area). Every hop that needs a hold cell joins flops on
   two different clock leaves, and the chains, stitched by location before
   the clock tree exists, change leaf 4,129 times in 7,879 hops. Ordering
-  each chain by leaf after the clock tree is not done (`runs/closure.rst`,
+  each chain by leaf after the clock tree is not done (Closure runs,
   Run 019).
 - The ECO route is a detailed route of the whole block within the kept
   guides, with only the changed nets routed globally. A detailed route of
   the changed nets alone, with the other wires kept, ends with 2.3 million
-  violations and signal 11 (`runs/closure.rst`, ECO route trials); it stays
+  violations and signal 11 (Closure runs, ECO route trials); it stays
   selectable as `ECO_ROUTE=changed`, and the release 1.0 route as
   `ECO_ROUTE=full`.
 - Timing models: a top over them reads the AXI4-Lite outputs about 40 ps
   worse at SS than the block, since it cannot remove the pessimism on the
   divider's path shared with `cfg_clk_out`. The reset pins and `scan_in`
-  keep the writer's arcs (doc/release.rst, Release 1.0.1).
+  keep the writer's arcs (Masbate-CFO release 1.0, Release 1.0.1).
 - The cfg leaves land about 50 ps after the mean dsp leaf; the reason to
-  keep them there is in `runs/closure.rst`.
+  keep them there is in the closure runs.
 - The sign-off drop is fed at every M9 strap and shows only the grid below
   M9; feed points at the real bumps are not configured.
 - Size: the requirements' estimate was 50,000 placed cells; two engines, the
