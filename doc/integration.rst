@@ -2,7 +2,7 @@ Masbate-CFO integration
 =======================
 
 ``masbate_cfo`` goes on the chip as one hard macro of 244.350 x 189.000 um.
-It holds about 115,000 standard cells and eight ``fakeram_256x128`` SRAMs in
+It holds about 113,000 standard cells and eight ``fakeram_256x128`` SRAMs in
 a row along its south edge. The West sample stream enters on the west edge
 and the derotated stream leaves on the east edge. The grants, the AXI4-Lite
 register port, the clocks and the resets are on the north edge, and the scan
@@ -13,14 +13,11 @@ Function, ports and registers are given in the Masbate-CFO specification and
 the Masbate-CFO interface.
 
 The figures that depend on a run are marked with it. They come from run
-018, the build of release 1.0.1 (commit 01e0502): one unbroken ``make
+021, the build of release 1.1 (commit 167f58a): one unbroken ``make
 signoff`` from an empty build folder on a clean checkout, with the locked
-limits beside it. Its layout is that of run 016, which built release 1.0, and
-of run 017 (final DEF byte-equal to run 017's), and its sign-off figures are
-equal to theirs (Closure runs, Run 018). The Liberty views now committed in
-``views/`` are those of the release 1.1 candidate (run 019; Masbate-CFO
-release 1.0, Release 1.1 candidate), whose outline, pins and abstract are
-unchanged.
+limits beside it. Its LEF and Liberty views are byte-equal to those of run
+019 committed in ``views/``, and its sign-off figures equal run 019's
+(Closure runs, Runs 019 to 021). Outline, pins and abstract are those of release 1.0.
 
 Coordinates are in um in the block's own frame, with the origin at the lower
 left corner of the die as drawn.
@@ -72,7 +69,7 @@ Side pins stay at least 4 um above the SRAM row. The scan pins sit at the
 mouths of the four channels between the SRAM pairs, the inputs on the west
 side of each channel and the outputs on its east side.
 
-.. list-table:: West edge (run 018)
+.. list-table:: West edge (run 021)
    :header-rows: 1
 
    * - pins
@@ -101,7 +98,7 @@ side of each channel and the outputs on its east side.
      - M4
      - 115.212
 
-.. list-table:: East edge (run 018)
+.. list-table:: East edge (run 021)
    :header-rows: 1
 
    * - pins
@@ -130,7 +127,7 @@ side of each channel and the outputs on its east side.
      - M4
      - 111.660
 
-.. list-table:: North edge (run 018)
+.. list-table:: North edge (run 021)
    :header-rows: 1
 
    * - pins
@@ -207,7 +204,7 @@ The 22 pins in the last row carry no logic inside the block, so the placer
 put them in the north-east corner. The chip can tie the unread inputs to
 either level.
 
-.. list-table:: South edge (run 018)
+.. list-table:: South edge (run 021)
    :header-rows: 1
 
    * - pins
@@ -608,68 +605,68 @@ M5 and M6 (figures table). The monitor's signals can leave the square only
 upward, through layers that the block uses as well, so their tracks must be
 agreed with the block. None are reserved today.
 
-Figures of run 018
+Figures of run 021
 ------------------
 
-Run 018 is commit 01e0502 (release 1.0.1), built by one ``make signoff`` from
+Run 021 is commit 167f58a (release 1.1), built by one ``make signoff`` from
 an empty build folder with 8 threads.
 Slacks are worst slacks over every endpoint, and skew and insertion are at SS
-with the late derate. The sign-off figures come from ``signoff run
---release`` on its database.
+with the late derate. The sign-off figures come from the sign-off run of
+that build.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run 018
+     - run 021
      - source
    * - setup, ``func``, SS / TT / FF
-     - +13.4 / +158.2 / +223.3 ps
+     - +18.4 / +227.0 / +284.5 ps
      - sign-off
    * - hold, ``func``, SS / TT / FF
-     - +17.6 / +13.1 / +6.2 ps
+     - +13.9 / +14.3 / +8.5 ps
      - sign-off
    * - setup, ``shift``, SS / TT / FF
-     - +867.3 / +888.0 / +900.7 ps
+     - +868.9 / +889.3 / +901.9 ps
      - sign-off
    * - hold, ``shift``, SS / TT / FF
-     - +23.3 / +21.7 / +11.9 ps
+     - +14.9 / +15.5 / +9.2 ps
      - sign-off
    * - slew and capacitance
      - no pin over its limit
      - sign-off
    * - mean clock arrival at the port registers, SS / TT / FF
-     - dsp_clk 268.3 / 205.1 / 171.7 ps, cfg_clk 335.4 / 247.9 / 200.5 ps,
-       mac_clk 93.2 / 71.1 / 59.2 ps, scan_clk in ``shift``
-       338.3 / 255.7 / 212.1 ps
+     - dsp_clk 268.7 / 205.8 / 172.6 ps, cfg_clk 323.7 / 241.5 / 197.2 ps,
+       mac_clk 91.9 / 70.2 / 58.5 ps, scan_clk in ``shift``
+       343.9 / 263.1 / 220.1 ps
      - sign-off
    * - farthest port register from that mean, SS
-     - dsp_clk 22.3 ps (limit 47.1), cfg_clk 2.3 ps (limit 94.1), mac_clk
-       2.2 ps (limit 128.0), scan_clk 78.1 ps (limit 500.0)
+     - dsp_clk 21.0 ps (limit 47.1), cfg_clk 2.2 ps (limit 94.1), mac_clk
+       2.4 ps (limit 128.0), scan_clk 74.1 ps (limit 500.0)
      - sign-off
    * - clock slew at the registers, TT
-     - 27.4 ps at most (limit 60)
+     - 42.5 ps at most, at the divider (limit 60)
      - sign-off
    * - skew / insertion per domain
-     - dsp_clk 52.4 / 323.8 ps, cfg_clk 5.2 / 364.8 ps, mac_clk
-       7.5 / 106.2 ps
+     - dsp_clk 51.7 / 323.3 ps, cfg_clk 6.8 / 354.4 ps, mac_clk
+       7.7 / 105.4 ps
      - target measurement
    * - hold-fix cells
-     - 9,555 cells, 696.6 um2, 4.68% of the standard-cell area
+     - 1,974 cells, 143.9 um2, 1.00% of the standard-cell area
      - target measurement
    * - hold cells by class
-     - clock generator 4, scan-chain hops 5,389, SRAM inputs 56, cfg to dsp
-       530, dsp to cfg 17, mac crossings 1,246, ports 891, other 1,422
+     - clock generator 1, scan-chain hops 682, SRAM inputs 0, cfg to dsp 0,
+       dsp to cfg 12, mac crossings 107, ports 662, other 510
      - hold-cell classes
    * - SLVT share
-     - 1.62%
+     - 1.63%
      - target measurement
    * - cells
-     - 108,650 synthesized, 120,784 placed (14,897.1 um2), 59.3%
+     - 108,650 synthesized, 113,192 placed (14,343.3 um2), 58.0%
        utilization after routing
      - sign-off
    * - routing
-     - 479,522 um of signal wire on M2 to M7 (260.6 um on M7), 1,063,043
+     - 471,227 um of signal wire on M2 to M7 (267.8 um on M7), 1,017,871
        vias, 0 router violations
      - sign-off
    * - scan chains
@@ -677,21 +674,22 @@ with the late derate. The sign-off figures come from ``signoff run
        in chain 0
      - stitch report
    * - ``scan_en`` tree, routed slew at SS
-     - 82.3 ps at most (``u_derotator_gate`` SE pin)
+     - 84.7 ps at most (``u_coarse_gate`` SE pin)
      - routed fanout check
-   * - power, TT, workload run (4,598 ns, 444.4 nJ)
-     - 96.7 mW: SRAMs 52.3 mW, combinational 27.6 mW, sequential 11.6 mW,
+   * - power, TT, workload run (4,598 ns, 440.3 nJ)
+     - 95.8 mW: SRAMs 52.3 mW, combinational 26.6 mW, sequential 11.7 mW,
        clock 5.2 mW, with 1.2 mW of leakage in the total
      - sign-off
    * - static drop at TT, 0.7 V, fed at the 28 M9 pin shapes of each rail
-     - 0.41% (2.9 mV), limit 3%
+     - 0.39% (2.7 mV), limit 3%
      - sign-off
    * - static drop with 10 um bumps on a 50 um pitch
      - VDD 1.80%, VSS 1.71% (flow estimate at placement)
      - flow report, run 004
    * - keep-out
-     - no cell and no wire or via on M1 to M4 inside, while 12 routed
-       segments on M5 and 3 on M6 and the supply straps on M5 to M9 cross it
+     - no cell and no wire or via on M1 to M4 inside, while 8 routed
+       segments on M5, 2 on M6 and one M5 to M6 via, and the supply straps
+       on M5 to M9, cross it
      - query of the final DEF
    * - DRC and LVS
      - 0 DRC violations on 95 of the die's 475 windows, and LVS traced the
@@ -788,8 +786,8 @@ A small top over the models, with the block's budgets, derate and
 uncertainty, is compared port by port with the block's flat timing at SS and
 FF, for setup and for hold (views check). No port may read better over the
 models than in the block, and the largest pessimism of each group is in the
-release record. The AXI4-Lite outputs read 40.2 ps worse at SS and 22.8 ps
-worse at FF than in the block (run 018), because a top cannot remove the
+release record. The AXI4-Lite outputs read 39.3 ps worse at SS and 22.5 ps
+worse at FF than in the block (run 021), because a top cannot remove the
 pessimism on the divider's path that their launch shares with
 ``cfg_clk_out``. The reset pins and ``scan_in`` keep the writer's arcs, which
 carry no derate, and ``shift`` is not modelled. These are timed by the

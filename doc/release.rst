@@ -279,13 +279,13 @@ Open items of 1.0.1
   which keep the writer's arcs.
 - The open items of release 1.0 other than the two corrected here.
 
-Release 1.1 candidate
----------------------
+Release 1.1
+-----------
 
-Release 1.1 recovers hold-fix area and power on the signed-off block with
-the RTL, the sign-off bench and its cases unchanged. Main holds it, and it
-is not released yet: the unbroken build of its commit and its ``--release``
-run are still to be made.
+Release 1.1 (commit 167f58a) recovers hold-fix area and power on the
+signed-off block with the RTL, the sign-off bench and its cases unchanged.
+Run 021 built it with one unbroken ``make signoff THREADS=8`` from a clean
+checkout with an empty build folder and the locked limits beside it.
 
 Changes from release 1.0.1:
 
@@ -301,14 +301,14 @@ Changes from release 1.0.1:
   in run 019 (-10.0 ps at ``func`` FF).
 - The ECO's design repair comes before its SLVT swaps.
 
-Figures of run 019, against release 1.0.1 (run 018):
+Figures of run 021, against release 1.0.1 (run 018):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0.1
-     - release 1.1 candidate
+     - release 1.1
    * - hold-fix cells
      - 9,555, 4.68% of the cell area
      - 1,974, 1.00%
@@ -331,13 +331,60 @@ Figures of run 019, against release 1.0.1 (run 018):
      - 1.62%
      - 1.63%
 
-``signoff run --record`` on run 019's final database gave::
+Run 021's sign-off run, with ``lock`` judged, and ``signoff run --release``
+on its database each gave::
 
-    SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
 
-and its figures are in ``runs/signoff.csv``. The committed LEF is unchanged,
-and the six Liberty files are run 019's. Run 020, one ``make signoff`` of
-commit cc91a41 from an empty build folder, rebuilt the same final DEF,
-netlist and views byte for byte. Its sign-off run failed ``rebuilt`` and
-``record`` only, since that commit still carried release 1.0.1's views and
-record (Closure runs, Run 020).
+and the project checks passed 15 of 15. Its LEF and six Liberty views are
+byte-equal to the committed ones, which are run 019's (the LEF unchanged
+since release 1.0), and the ``record`` check found its figures equal to run
+019's, which ``signoff run --record`` wrote to ``runs/signoff.csv``. The views
+check passed 32 groups with no port better over the models than in the
+block; the AXI4-Lite outputs read 39.3 ps worse at SS and 22.5 ps at FF.
+
+Hold cells by class in run 021 (hold-cell classes), against release 1.0's
+run 017:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run 017
+     - run 021
+   * - scan-chain hops
+     - 5,389
+     - 682
+   * - ports
+     - 891
+     - 662
+   * - other
+     - 1,422
+     - 510
+   * - mac crossings
+     - 1,246
+     - 107
+   * - cfg to dsp
+     - 530
+     - 0
+   * - dsp to cfg
+     - 17
+     - 12
+   * - SRAM inputs
+     - 56
+     - 0
+   * - clock generator
+     - 4
+     - 1
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+- Scan-chain hops are the largest class left. The chains are stitched by
+  location before the clock tree exists and change clock leaf 4,131 times;
+  ordering them by leaf after the tree is built is not in release 1.1
+  (Closure runs, Run 022).
+- The ECO route is a detailed route of the whole block within the kept
+  guides; a detailed route of the changed nets alone still fails (Closure
+  runs, ECO route trials).
+- The open items of 1.0.1.

@@ -224,6 +224,16 @@ hold over both modes and all corners).
      - 0
      - 14,343
      - 113,192
+   * - 021
+     - commit 167f58a (release 1.1), empty build folder, locked limits beside it
+     - one ``make signoff``, ``signoff run --release``
+     - +18.4
+     - 0
+     - +8.5 (func, FF)
+     - 0
+     - 0
+     - 14,343
+     - 113,192
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 020, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 019, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 021, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 019, recorded with ``signoff run --record``, which run 021 reproduced.

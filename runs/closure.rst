@@ -1162,3 +1162,101 @@ and 22.5 ps at FF, as in release 1.0.1. The scan shift simulation flushed
 known on the final netlist, the routed ``scan_en`` tree's worst slew at SS
 was 84.7 ps (``u_coarse_gate`` SE pin), and the target measurement and hold
 classes gave run 019's figures (hold-fix 1.00%, SLVT 1.63%).
+
+Run 021: release 1.1, one unbroken build
+----------------------------------------
+
+One ``make signoff THREADS=8`` of commit 167f58a (release 1.1) from a clean
+clone with an empty build folder and the locked limits beside the checkout,
+with the trial run 022 beside it on 6 threads. It took 4 h 14 min: the flow
+to the views 3 h 10 min, the sign-off run and the project checks 64 min.
+``signoff run --release`` ran on its database, with a folder of its own,
+beside the sign-off run, and took 57 minutes.
+
+Every stage's log gave run 020's figures: the repair sessions added 393,
+700, 712 and 0 hold cells (``func`` SS and FF, ``shift`` FF and SS), the
+route within the kept guides ended with 0 violations, and the final
+summary read +18.4 ps of setup at ``func`` SS with 113,192 cells. The LEF
+and six Liberty views are byte-equal to the committed ones (run 019's), and
+the ``rebuilt`` and ``record`` checks found the committed views and record
+equal to the build. A first start of this build, on an earlier machine, was
+ended with its session during the ECO route; this run started again from a
+new clone and an empty build folder. Its sign-off run ended::
+
+    SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and ``signoff run --release`` on the same database::
+
+    SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project checks passed 15 of 15, with each check's spoiled case failing
+as it must: the scan shift simulation flushed 16 chains, the four-state
+reset simulation found 13 of 13 control outputs known on the final netlist,
+the routed ``scan_en`` tree's worst slew at SS was 84.7 ps (``u_coarse_gate``
+SE pin), the views check passed 32 groups (AXI4-Lite outputs 39.3 ps worse
+at SS over the models, 22.5 ps at FF), and the target measurement gave
+hold-fix 1.00% and SLVT 1.63%.
+
+Hold cells by class and session (hold-cell classes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - repair
+     - route
+     - ECO
+   * - scan-chain hops
+     - 682
+     - 560
+     - 51
+     - 71
+   * - ports
+     - 662
+     - 654
+     - 1
+     - 7
+   * - other
+     - 510
+     - 487
+     - 2
+     - 21
+   * - mac crossings
+     - 107
+     - 103
+     - 0
+     - 4
+   * - dsp to cfg
+     - 12
+     - 0
+     - 0
+     - 12
+   * - clock generator
+     - 1
+     - 1
+     - 0
+     - 0
+   * - cfg to dsp, SRAM inputs
+     - 0
+     - 0
+     - 0
+     - 0
+   * - total
+     - 1,974
+     - 1,805
+     - 54
+     - 115
+
+Against release 1.0's classes (run 017), the false path on the scan
+flops' D pins in ``shift`` and the lower ECO margins removed cfg to dsp
+(530 to 0) and most mac crossings (1,246 to 107), which were functional
+paths between trees repaired for a shift capture that does not happen. The
+ports class (891 to 662), paths that start or end at a signal port, comes
+almost whole from the repair before routing (545 cells in ``func``, 109 in
+``shift``), that is from the port budgets against the trees' arrivals, not
+from routing. Which ports carry them was not broken down in this run, and
+no change of this release aims at them. The
+scan-chain hops (5,389 to 682) are the class the layout can still remove
+(Run 022).
+

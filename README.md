@@ -10,33 +10,30 @@ signed off at 1.0625 GHz in a functional and a scan-shift mode.
 
 ![routed design](runs/routed.png)
 
-The picture is the routed design of runs 019 and 020, the release 1.1
-candidate on main (eight SRAMs along the south edge in back-to-back pairs,
-the monitor keep-out north of centre, signal routing on M2 to M7). Its
-floorplan, pins and abstract are those of release 1.0.
+The picture is the routed design of release 1.1 (runs 019 to 021: eight
+SRAMs along the south edge in back-to-back pairs, the monitor keep-out north
+of centre, signal routing on M2 to M7). Its floorplan, pins and abstract are
+those of release 1.0.
 
-**Status: signed off, release 1.0.1 (commit 01e0502; Masbate-CFO release 1.0, Release 1.0.1).**
-Run 018 built it with one unbroken `make signoff THREADS=8` from a clean
+**Status: signed off, release 1.1 (commit 167f58a; Masbate-CFO release 1.0, Release 1.1).**
+Run 021 built it with one unbroken `make signoff THREADS=8` from a clean
 checkout with an empty build folder and the locked limits beside it. Its
 sign-off run, with `lock` judged, gave
 `SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults`, and the project checks passed 15 of 15.
-`signoff run --release` on its database gave the same verdict.
+`signoff run --release` on its database gave
+`SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults`.
+Release 1.1 has the RTL, the bench and the cases of release 1.0.1 and
+recovers hold-fix area and power: 1,974 hold cells (1.00% of the cell area)
+against 9,555 (4.68%), 113,192 placed cells against 120,784, and 95.8 mW
+against 96.7 mW at TT on the workload run. Release 1.0.1 (commit 01e0502,
+run 018) is the release before it.
 
-**Main: release 1.1 candidate, not yet signed off as a release.** Main
-recovers hold-fix area with the function unchanged (Masbate-CFO release 1.0,
-Release 1.1 candidate). Run 019 built it from release 1.0's clock-tree
-database, and `signoff run --record` on its final database gave
-`SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record`. The views and `runs/signoff.csv` on main are
-that run's. Run 020, one unbroken `make signoff THREADS=8` of commit cc91a41
-(the same flow, with release 1.0.1's views and record still committed) from
-an empty build folder, gave a final DEF and views byte-equal to run 019's.
-The unbroken build of the candidate commit with its own views and record,
-and its `--release` run, are not made yet. The main column below is run
-019's sign-off and run 020's project checks (Closure runs, Runs 019 and 020).
+Main is release 1.1 with its records. The figures below are run 021's
+sign-off and project checks (Closure runs, Run 021).
 
 ## Targets
 
-| target | limit | release 1.0.1, run 018 | main, runs 019 and 020 | source |
+| target | limit | release 1.0.1, run 018 | release 1.1, run 021 | source |
 |---|---|---|---|---|
 | throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | 1.0 | sign-off bench, workload run |
 | first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | 2H + 56 | sign-off bench, all runs |
@@ -58,26 +55,23 @@ and its `--release` run, are not made yet. The main column below is run
 | utilization at the floorplan | measured against the 54% start | 56.84% | same floorplan | floorplan report |
 | keep-out, pin sides, macro orientation, signal layers | as specified | all met | all met | floorplan check and sign-off `routing` |
 | scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | same chains | `tests/run_scan_shift.sh` |
-| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | 13 of 13, final netlist (run 020) | `tests/run_reset_xcheck.sh` |
+| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | 13 of 13, final netlist | `tests/run_reset_xcheck.sh` |
 | routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
 | equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | pass | sign-off |
 | size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 120,784 placed | 108,650 synthesized, 113,192 placed | sign-off `size` |
 | line and branch coverage | 90% | 99.9% and 99.8% | 99.9% and 99.8% | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 018's database, views check passes | models of run 019's database (LEF unchanged), views check passes (run 020), AXI4-Lite outputs 39.3 ps worse at SS | `tests/check_views.sh`, sign-off `rebuilt` |
+| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 018's database, views check passes | models of run 021's database (byte-equal to run 019's, LEF unchanged since release 1.0), views check passes, AXI4-Lite outputs 39.3 ps worse at SS | `tests/check_views.sh`, sign-off `rebuilt` |
 
 ## Open items
 
-- Release 1.1 is not built as a release: the unbroken `make signoff` of the
-  candidate commit, with its own views and record committed, and its
-  `--release` run are still to be made. Run 020 showed the flow rebuilding
-  run 019's layout exactly from an empty build folder.
-- Scan-chain hops are the largest hold-cell class on main (682 cells,
-  0.35% of the cell area). Every hop that needs a hold cell joins flops on
-  two different clock leaves, and the chains, stitched by location before
-  the clock tree exists, change leaf 4,129 times in 7,879 hops. Ordering
-  each chain by leaf after the clock tree is not done (Closure runs,
-  Run 019).
+- Scan-chain hops are the largest hold-cell class of release 1.1 (682
+  cells, 0.35% of the cell area). Every hop that needs a hold cell joins
+  flops on two different clock leaves, and the chains, stitched by location
+  before the clock tree exists, change leaf 4,131 times. Ordering each chain
+  by clock leaf after the tree is built is in trial (run 022: 69 chain-hop
+  hold cells, 1,400 hold cells in all) and not in release 1.1 (Closure runs,
+  Run 022).
 - The ECO route is a detailed route of the whole block within the kept
   guides, with only the changed nets routed globally. A detailed route of
   the changed nets alone, with the other wires kept, ends with 2.3 million
@@ -137,8 +131,8 @@ run signoff/masbate_cfo.toml` and the project checks (`tests/project_checks.sh`:
 scan shift simulation and four-state reset simulation on the final netlist,
 the target measurement, the routed slew of the scan_en tree and of every net
 above 64 loads, the hold cells by class, and each check's failure on a bad
-input). It takes about 115 minutes on 8 threads on an idle machine (run 016; runs 018 and 020
-took 5 h 07 min and 4 h 03 min beside other runs) and runs outside CI.
+input). It takes about 115 minutes on 8 threads on an idle machine (run 016); runs 018, 020
+and 021 took 5 h 07 min, 4 h 03 min and 4 h 14 min beside other runs. It runs outside CI.
 
 The stages are make targets that rerun when the content of their inputs
 changes: `synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `repair`,
