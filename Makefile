@@ -65,7 +65,7 @@ $(BUILD_DIR)/stitch.stamp: $(BUILD_DIR)/placed.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl flow/fanout_trees.tcl)
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/scan.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/cts.tcl $(FUNC_SDC_FILES))
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/cts.tcl flow/chain_order.tcl $(FUNC_SDC_FILES))
 
 $(BUILD_DIR)/repair.stamp: $(BUILD_DIR)/cts.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/repair.tcl $(SDC_FILES))

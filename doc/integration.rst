@@ -16,8 +16,11 @@ The figures that depend on a run are marked with it. They come from run
 021, the build of release 1.1 (commit 167f58a): one unbroken ``make
 signoff`` from an empty build folder on a clean checkout, with the locked
 limits beside it. Its LEF and Liberty views are byte-equal to those of run
-019 committed in ``views/``, and its sign-off figures equal run 019's
-(Closure runs, Runs 019 to 021). Outline, pins and abstract are those of release 1.0.
+019, and its sign-off figures equal run 019's (Closure runs, Runs 019 to
+021). Outline, pins and abstract are those of release 1.0. The Liberty
+views now committed in ``views/`` are those of run 022, the candidate after
+release 1.1 with the scan chains ordered by clock leaf (Masbate-CFO release
+1.0, After release 1.1), whose outline, pins and abstract are unchanged.
 
 Coordinates are in um in the block's own frame, with the origin at the lower
 left corner of the die as drawn.
@@ -511,8 +514,9 @@ To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and drives
 clock gates. Every scan flop drives its successor from QN. ``scan_out[i]``
 therefore repeats ``scan_in[i]`` after as many ``scan_clk`` cycles as chain
 ``i`` has flops, inverted when that count is odd. The chain lengths are in
-the figures table, and the stitch stage writes the order of every chain,
-element by element, with the layout. The scan shift simulation checks order,
+the figures table, and the clock-tree stage, which orders each chain again
+by clock leaf, writes the order of every chain, element by element, with the
+layout. The scan shift simulation checks order,
 length and inversion on the final netlist with every other input, the resets
 included, held low.
 

@@ -388,3 +388,17 @@ Open items of 1.1
   guides; a detailed route of the changed nets alone still fails (Closure
   runs, ECO route trials).
 - The open items of 1.0.1.
+
+After release 1.1
+-----------------
+
+Main orders each scan chain by clock leaf once the clock trees are built
+(Masbate-CFO specification, Modes). Run 022 built it to the views, and
+``signoff run --record`` on its final database gave
+``SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record``,
+with 1,400 hold cells (0.71%), 112,632 placed cells, 95.7 mW and +29.1 ps
+of setup at ``func`` SS (Closure runs, Run 022). The Liberty views and
+``runs/signoff.csv`` on main are that run's; the LEF is unchanged. It is a
+candidate, not a release: its unbroken build and ``--release`` run are not
+made.
+

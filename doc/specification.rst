@@ -649,15 +649,23 @@ The flow orders the scan flops by domain (mac, then cfg, then dsp), and
 within a domain by columns one sixteenth of the core wide, taken alternately
 up and down, then cuts the order into sixteen chains of equal length (493
 or 494 flops in run 013).
-Within a chain the flops of one clock tree follow each other, the
-free-running tree first and then each gated tree, because a hop between two
-trees runs over the long unshared part of both clock paths and needs hold
-buffers. Only the chains at a domain boundary pass from one domain to
-another, so the design has two lockup latches (``scan_lockup_*``, inserted
-as DLLx1, which the repair may size up). Each is clocked by
-the launching flop's clock and is open while that clock is low, so the next
-tree captures the bit half a cycle later whatever the skew between the
-trees. Every scan input and output has a buffer at the port. The reset
+The stitch stage puts the flops of one clock tree together within a chain,
+the free-running tree first and then each gated tree. Only the chains at a
+domain boundary pass from one domain to another, so the design has two
+lockup latches (``scan_lockup_*``, inserted as DLLx1, which the repair may
+size up). Each is clocked by the launching flop's clock and is open while
+that clock is low, so the next tree captures the bit half a cycle later
+whatever the skew between the trees.
+
+Once the clock trees are built, each chain keeps its flops but takes them
+again, between its ends and lockup latches, leaf by leaf: the leaf with the
+latest mean clock arrival first, and within a leaf the nearest flop next.
+A hop between two leaves then mostly captures no later than it launches,
+and needs no hold buffer for skew. The leaf that clocks a lockup latch
+comes last in the stretch before it. In run 022 the chains as stitched
+changed leaf in 4,131 hops, of which 2,073 captured later than they
+launched; once ordered, 565 and 116, with 24,817 um of hops against
+31,591 um. Every scan input and output has a buffer at the port. The reset
 synchronizers and the divider have no scan twin and stay off the chains.
 
 In ``func`` no scan flop takes SI, because ``scan_en`` is 0. The functional

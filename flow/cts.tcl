@@ -476,6 +476,8 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] chain_order.tcl]
+
 # REPORT
 set file [open $report_dir/clock_tree.txt w]
 puts $file [format "dsp leaves  %4d  mean %6.1f ps" [llength $dsp_pins] [mean_arrival $dsp_pins]]

@@ -234,6 +234,16 @@ hold over both modes and all corners).
      - 0
      - 14,343
      - 113,192
+   * - 022
+     - commit 167f58a and the chain order by clock leaf, empty build folder
+     - ``make`` to the views, ``signoff run --record``, project checks
+     - +29.1
+     - 0
+     - +8.2 (func, FF)
+     - 0
+     - 0
+     - 14,303
+     - 112,632
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 021, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 019, recorded with ``signoff run --record``, which run 021 reproduced.
+008 in ``second_pass.rst``, 009 to 022, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 022, recorded with ``signoff run --record``.

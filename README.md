@@ -28,50 +28,63 @@ against 9,555 (4.68%), 113,192 placed cells against 120,784, and 95.8 mW
 against 96.7 mW at TT on the workload run. Release 1.0.1 (commit 01e0502,
 run 018) is the release before it.
 
-Main is release 1.1 with its records. The figures below are run 021's
-sign-off and project checks (Closure runs, Run 021).
+**Main: release 1.1 with the scan chains ordered by clock leaf, a candidate
+not yet signed off as a release.** After the clock tree is built, the flow
+takes each chain's flops again leaf by leaf, so that a hop between leaves
+seldom captures later than it launches (Masbate-CFO specification, Modes).
+Run 022 built it to the views from an empty build folder, on a checkout
+that held this commit's flow as uncommitted changes, and `signoff run --record`
+on its final database, with that run's views in place, gave
+`SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record`;
+the project checks passed 15 of 15. The views and `runs/signoff.csv` on
+main are that run's. Against release 1.1 it has 1,400 hold cells (0.71%)
+instead of 1,974 (1.00%), 112,632 placed cells instead of 113,192, and
++29.1 ps of setup at `func` SS instead of +18.4 ps. The unbroken build of
+the candidate commit and its `--release` run are not made (Closure runs,
+Run 022).
 
 ## Targets
 
-| target | limit | release 1.0.1, run 018 | release 1.1, run 021 | source |
-|---|---|---|---|---|
-| throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | 1.0 | sign-off bench, workload run |
-| first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | 2H + 56 | sign-off bench, all runs |
-| NCO phase to next update, phase accumulator | at most 10 cycles, one cycle | 8 cycles, one cycle | same RTL | `tests/run_loop_engine.sh` |
-| setup, `func`, SS / TT / FF | met | +13.4 / +158.2 / +223.3 ps | +18.4 / +227.0 / +284.5 ps | sign-off |
-| setup, `shift`, SS | met | +867.3 ps | +868.9 ps | sign-off |
-| hold, `func`, SS / TT / FF | met | +17.6 / +13.1 / +6.2 ps | +13.9 / +14.3 / +8.5 ps | sign-off |
-| hold, `shift`, SS / TT / FF | met | +23.3 / +21.7 / +11.9 ps | +14.9 / +15.5 / +9.2 ps | sign-off |
-| setup and hold uncertainty | 28 ps and 10 ps | in both SDCs | in both SDCs | sign-off `sdc` check |
-| hold-fix cells | at most 10% of cell area | 4.68% (9,555 cells) | 1.00% (1,974 cells) | `flow/measure_targets.tcl`, `flow/hold_classes.tcl` |
-| skew per domain | 80 ps | dsp 52.4, cfg 5.2, mac 7.5 ps | dsp 51.7, cfg 6.8, mac 7.7 ps | `flow/measure_targets.tcl` |
-| insertion delay | 350 ps, 420 ps for cfg_clk | dsp 323.8, cfg 364.8, mac 106.2 ps | dsp 323.3, cfg 354.4, mac 105.4 ps | `flow/measure_targets.tcl` |
-| port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | met | sign-off `clocks` |
-| SLVT share of cells | at most 25% | 1.62% | 1.63% | `flow/measure_targets.tcl` |
-| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap | 0.39% fed at every M9 strap | sign-off `ir` |
-| power, TT, workload run | none in the specification; release 1.1 aims below release 1.0 | 96.7 mW | 95.8 mW | sign-off `power` |
-| slew | Liberty's 320 ps | met | met | sign-off `electrical` |
-| outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | same | sign-off `goals` |
-| utilization at the floorplan | measured against the 54% start | 56.84% | same floorplan | floorplan report |
-| keep-out, pin sides, macro orientation, signal layers | as specified | all met | all met | floorplan check and sign-off `routing` |
-| scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | same chains | `tests/run_scan_shift.sh` |
-| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | 13 of 13, final netlist | `tests/run_reset_xcheck.sh` |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
-| equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | pass | sign-off |
-| size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 120,784 placed | 108,650 synthesized, 113,192 placed | sign-off `size` |
-| line and branch coverage | 90% | 99.9% and 99.8% | 99.9% and 99.8% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 018's database, views check passes | models of run 021's database (byte-equal to run 019's, LEF unchanged since release 1.0), views check passes, AXI4-Lite outputs 39.3 ps worse at SS | `tests/check_views.sh`, sign-off `rebuilt` |
+| target | limit | release 1.0.1, run 018 | release 1.1, run 021 | main, run 022 | source |
+|---|---|---|---|---|---|
+| throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | 1.0 | 1.0 | sign-off bench, workload run |
+| first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | 2H + 56 | 2H + 56 | sign-off bench, all runs |
+| NCO phase to next update, phase accumulator | at most 10 cycles, one cycle | 8 cycles, one cycle | same RTL | same RTL | `tests/run_loop_engine.sh` |
+| setup, `func`, SS / TT / FF | met | +13.4 / +158.2 / +223.3 ps | +18.4 / +227.0 / +284.5 ps | +29.1 / +205.7 / +257.7 ps | sign-off |
+| setup, `shift`, SS | met | +867.3 ps | +868.9 ps | +869.7 ps | sign-off |
+| hold, `func`, SS / TT / FF | met | +17.6 / +13.1 / +6.2 ps | +13.9 / +14.3 / +8.5 ps | +13.2 / +13.6 / +8.2 ps | sign-off |
+| hold, `shift`, SS / TT / FF | met | +23.3 / +21.7 / +11.9 ps | +14.9 / +15.5 / +9.2 ps | +22.2 / +18.1 / +9.8 ps | sign-off |
+| setup and hold uncertainty | 28 ps and 10 ps | in both SDCs | in both SDCs | in both SDCs | sign-off `sdc` check |
+| hold-fix cells | at most 10% of cell area | 4.68% (9,555 cells) | 1.00% (1,974 cells) | 0.71% (1,400 cells) | `flow/measure_targets.tcl`, `flow/hold_classes.tcl` |
+| skew per domain | 80 ps | dsp 52.4, cfg 5.2, mac 7.5 ps | dsp 51.7, cfg 6.8, mac 7.7 ps | dsp 47.6, cfg 6.8, mac 7.8 ps | `flow/measure_targets.tcl` |
+| insertion delay | 350 ps, 420 ps for cfg_clk | dsp 323.8, cfg 364.8, mac 106.2 ps | dsp 323.3, cfg 354.4, mac 105.4 ps | dsp 321.3, cfg 358.4, mac 104.5 ps | `flow/measure_targets.tcl` |
+| port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | met | met | sign-off `clocks` |
+| SLVT share of cells | at most 25% | 1.62% | 1.63% | 1.73% | `flow/measure_targets.tcl` |
+| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap | 0.39% fed at every M9 strap | 0.39% fed at every M9 strap | sign-off `ir` |
+| power, TT, workload run | none in the specification; release 1.1 aims below release 1.0 | 96.7 mW | 95.8 mW | 95.7 mW | sign-off `power` |
+| slew | Liberty's 320 ps | met | met | met | sign-off `electrical` |
+| outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | same | same | sign-off `goals` |
+| utilization at the floorplan | measured against the 54% start | 56.84% | same floorplan | same floorplan | floorplan report |
+| keep-out, pin sides, macro orientation, signal layers | as specified | all met | all met | all met | floorplan check and sign-off `routing` |
+| scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | same chains | same chains, ordered by clock leaf after the tree, flushed in simulation | `tests/run_scan_shift.sh` |
+| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | 13 of 13, final netlist | 13 of 13, final netlist | `tests/run_reset_xcheck.sh` |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
+| equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | pass | pass | sign-off |
+| size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 120,784 placed | 108,650 synthesized, 113,192 placed | 108,650 synthesized, 112,632 placed | sign-off `size` |
+| line and branch coverage | 90% | 99.9% and 99.8% | 99.9% and 99.8% | 99.9% and 99.8% | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 018's database, views check passes | models of run 021's database (byte-equal to run 019's, LEF unchanged since release 1.0), views check passes, AXI4-Lite outputs 39.3 ps worse at SS | models of run 022's database (committed on main; LEF unchanged), views check passes, AXI4-Lite outputs 39.8 ps worse at SS | `tests/check_views.sh`, sign-off `rebuilt` |
 
 ## Open items
 
-- Scan-chain hops are the largest hold-cell class of release 1.1 (682
-  cells, 0.35% of the cell area). Every hop that needs a hold cell joins
-  flops on two different clock leaves, and the chains, stitched by location
-  before the clock tree exists, change leaf 4,131 times. Ordering each chain
-  by clock leaf after the tree is built is in trial (run 022: 69 chain-hop
-  hold cells, 1,400 hold cells in all) and not in release 1.1 (Closure runs,
+- Release 1.1's largest hold-cell class is the scan-chain hops (682 cells,
+  0.35% of the cell area): its chains, stitched by location before the
+  clock tree exists, change clock leaf 4,131 times. Main orders each chain
+  by clock leaf after the tree (run 022: 69 chain-hop hold cells, 1,400 in
+  all), but is not yet built and signed off as a release (Closure runs,
   Run 022).
+- The ports class, 660 hold cells in run 022 and now the largest, comes
+  from the repair before routing; which ports carry it is not broken down.
 - The ECO route is a detailed route of the whole block within the kept
   guides, with only the changed nets routed globally. A detailed route of
   the changed nets alone, with the other wires kept, ends with 2.3 million
