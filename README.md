@@ -84,7 +84,10 @@ Run 022).
   all), but is not yet built and signed off as a release (Closure runs,
   Run 022).
 - The ports class, 660 hold cells in run 022 and now the largest, comes
-  from the repair before routing; which ports carry it is not broken down.
+  from the repair before routing against the port budgets: 509 of its cells
+  sit on the West stream's `s_axis_tdata` inputs, 47 on other inputs
+  and 110 on AXI4-Lite outputs (a count per port made on run 022
+  outside the committed checks). No change aims at it yet.
 - The ECO route is a detailed route of the whole block within the kept
   guides, with only the changed nets routed globally. A detailed route of
   the changed nets alone, with the other wires kept, ends with 2.3 million
