@@ -13,6 +13,7 @@
     "rtl/cfo_loop_engine.v",
     "rtl/cfo_regs.v",
     "rtl/cfo_reset_sync.v",
+    "rtl/cfo_revision.v",
     "rtl/cfo_ring.v",
     "rtl/cfo_selector.v",
     "rtl/cfo_sequencer.v",

@@ -281,7 +281,7 @@ no effect and a read returns 0.
      - ``ID``
      - RO
      - 0x43464F01
-     - block identifier and version
+     - [31:8] block identifier 0x43464F, [7:0] metal revision (0x01)
    * - 0x04
      - ``CTRL``
      - RW
@@ -383,6 +383,11 @@ The counters are 16-bit and stop at 0xFFFF. The counters, ``STATUS`` bits 1,
 2, 8 and 25:16, and the result registers are dsp-side status: while the dsp
 domain is in reset they read their reset values (``STATUS`` then reads
 ``dsp_reset`` = 1, ``idle`` = 0, active enable 0 and active ``H`` 0).
+
+``ID`` [7:0] is the metal revision, 0x01 in this release. Each of its bits is
+driven by one cell of a tie-high and tie-low pair that stand side by side and
+are fixed in the layout, so a later revision changes a bit by moving its pin
+wire from one cell of the pair to the other, in metal and vias alone.
 
 Results
 ~~~~~~~

@@ -31,9 +31,16 @@ module cfo_regs #(
     input  wire [31:0]             status_value     // dsp-side value of read_index
 );
 
-  localparam [31:0] IDENTIFIER = 32'h43464F01;
+  localparam [23:0] IDENTIFIER = 24'h43464F;
   localparam [1:0] OKAY = 2'd0;
   localparam [1:0] SLVERR = 2'd2;
+
+  // METAL REVISION
+  wire [7:0] revision;
+
+  cfo_revision u_revision (
+      .revision(revision)
+  );
 
   // DEFAULT GAINS
   localparam [95:0] DEFAULT_GAINS = {
@@ -160,7 +167,7 @@ module cfo_regs #(
   always @(*) begin
     read_word = 32'd0;
     case (read_index)
-      6'h00: read_word = IDENTIFIER;
+      6'h00: read_word = {IDENTIFIER, revision};
       6'h01: read_word = {31'd0, ctrl_enable};
       6'h02: read_word = {22'd0, head_length};
       default: begin
