@@ -697,6 +697,25 @@ slew target is 100 ps at SS on placement parasitics, against the 320 ps
 limit of the SE pin, because run 008's routed slew on that net reached 3.2
 times the placement estimate. The tree's nets are kept out of later repairs.
 
+Spare flops are the kit's scan flop, like every other flop, so that a fix
+that uses one keeps the rule that every flop has a scan twin. Each has SE on
+the ``scan_en`` tree and D and SI tied low, and the stitching leaves every
+instance named ``spare_*`` off the chains. A later fix that uses a spare flop
+threads it into its chain in metal, between two neighbours of its domain.
+The shift constraints' reason for the false paths to D pins then still
+holds, since every scan flop's SE, spares included, comes from ``scan_en``.
+
+Metal revision
+--------------
+
+``ID`` reads 0x43464F01: the block identifier 0x43464F in bits 31:8 and the
+metal revision in bits 7:0, 0x01 in this release. Each revision bit comes from
+a pair of kit tie cells, one tie-high and one tie-low, instantiated in the RTL
+(``cfo_revision``) so that synthesis keeps both. The placement stage puts
+each pair side by side on the row nearest its load and fixes it there, kept
+from repair. A later revision sets a bit by moving its pin wire from one cell
+of the pair to the other, with no change below the first metal.
+
 Floorplan
 ---------
 

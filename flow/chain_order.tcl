@@ -4,12 +4,16 @@
 # leaf. Each stretch of a chain between lockup latches keeps its flops, and takes them again leaf by leaf,
 # the latest leaf first, so that a hop between leaves never captures later than it launches. The leaf of
 # the lockup latch that closes a stretch goes last, so that the hop into the latch stays within its leaf.
+# Spare flops hold SI on a tie of their own and are never chain elements.
 proc chain_successor {net} {
     global scan_flop
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         set name [$inst getName]
+        if {[string match spare_* $name]} {
+            continue
+        }
         if {([[$inst getMaster] getName] eq $scan_flop && $pin eq "SI") \
             || ([string match scan_lockup_* $name] && $pin eq "D") \
             || ([string match scan_out_buffer_* $name] && $pin eq "A")} {

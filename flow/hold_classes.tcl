@@ -36,6 +36,9 @@ foreach name $cells {
     if {[dict exists $stage_of $name]} {
         lappend problems "$name listed twice"
     }
+    if {[string match spare_* $name]} {
+        lappend problems "$name is a spare cell"
+    }
     dict set stage_of $name ""
 }
 
@@ -432,8 +435,11 @@ foreach name $cells {
 }
 
 # STANDARD-CELL AREA
-# Counted as in the final report: no macros, taps, fill or decap.
+# Counted as in the final report: no macros, taps, fill or decap. Spare cells count as ordinary cells
+# here and are reported apart below.
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -441,7 +447,12 @@ foreach inst [$block getInsts] {
             || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} {
         continue
     }
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_count
+    }
 }
 
 set classified [expr {[dict exists $counts {total total}] ? [dict get $counts {total total}] : 0}]
@@ -468,6 +479,8 @@ set file [open $report w]
 puts $file "database    $final_db"
 puts $file "hold cells  $hold_list"
 puts $file [format "cell area   %.1f um2 of standard cells" $cell_area]
+puts $file [format "spare cells %d, %.2f um2, %.2f%% of the standard cells, none of them hold cells" $spare_count $spare_area \
+    [expr {100.0 * $spare_area / $cell_area}]]
 puts $file ""
 set header [format "%-16s %6s %9s %7s" class cells "area um2" share]
 foreach stage $stages {

@@ -116,16 +116,24 @@ proc is_standard_cell {master} {
     return [expr {[string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER}}]
 }
 
+# Spare cells count as ordinary cells in both shares, and are reported apart.
 set cell_area 0.0
 set cell_count 0
 set slvt_count 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[is_standard_cell $master]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+        set area [expr {[$master getWidth] * double([$master getHeight])}]
+        set cell_area [expr {$cell_area + $area}]
         incr cell_count
         if {[string match *_SL [$master getName]]} {
             incr slvt_count
+        }
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spare_count
         }
     }
 }
@@ -144,9 +152,14 @@ if {![file exists $hold_list]} {
     set hold_area 0.0
     set hold_count 0
     set unknown {}
+    set spares {}
     foreach name $names {
         set name [string trim $name]
         if {$name eq ""} {
+            continue
+        }
+        if {[string match spare_* $name]} {
+            lappend spares $name
             continue
         }
         set inst [$block findInst $name]
@@ -160,11 +173,20 @@ if {![file exists $hold_list]} {
     }
     if {[llength $unknown]} {
         unmeasured hold_fix_share % 10 "[llength $unknown] listed names are no standard cells of the database, first [lindex $unknown 0]"
+    } elseif {[llength $spares]} {
+        unmeasured hold_fix_share % 10 "[llength $spares] listed names are spare cells, first [lindex $spares 0]"
     } else {
         set share [expr {100 * $hold_area / $cell_area}]
         puts [format "hold cells %d, %.1f um2" $hold_count [expr {$hold_area / $units / $units}]]
         figure hold_fix_share [format %.2f $share] % 10 [expr {$share <= 10 ? "PASS" : "FAIL"}]
     }
+}
+
+# SPARE CELLS
+if {$cell_area > 0} {
+    figure spare_cells $spare_count - - measured
+    figure spare_area [format %.1f [expr {$spare_area / $units / $units}]] um2 - measured
+    figure spare_share [format %.2f [expr {100 * $spare_area / $cell_area}]] % - measured
 }
 
 # SLVT SHARE

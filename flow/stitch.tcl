@@ -43,9 +43,12 @@ proc clock_root {net} {
     return ""
 }
 
+source [file join [file dirname [info script]] spares.tcl]
+
+# Spare flops stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_flop} {
+    if {[[$inst getMaster] getName] ne $scan_flop || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock_net [[$inst findITerm CLK] getNet]
@@ -267,6 +270,22 @@ puts $file "chains         $scan_chain_count"
 puts $file "lengths        [join $lengths { or }]"
 puts $file "lockup latches $lockups"
 close $file
+spare_report $report_dir/spares.txt
 
 write_db $build_dir/$stitch_output.odb
 write_verilog $build_dir/$stitch_output.v
+
+# SPARE MAP
+# The viewer highlights nothing without a GUI, so the picture is drawn once every other standard cell has
+# left this session's copy of the block, after the database is written.
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+}
+save_image -width 1200 -display_option {Nets/Signal false} -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} -display_option {Nets/Clock false} $report_dir/spares.png

@@ -263,7 +263,9 @@ def bench(arguments):
     total = len(stream_bits[0])
 
     on_chains = {element["name"] for elements in chains.values() for element in elements}
-    scan_flops = [name for name, (master, _) in instances.items() if master.startswith("SDF")]
+    # Spare flops for a later metal fix are scan flops that the flow keeps off the chains.
+    scan_flops = [name for name, (master, _) in instances.items()
+                  if master.startswith("SDF") and not name.startswith("spare_")]
     plan = {
         "netlist": str(pathlib.Path(arguments.netlist).resolve()),
         "chains": str(pathlib.Path(arguments.chains).resolve()),
