@@ -16,7 +16,11 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30        ;# um
 set branch_move_limit 20.0           ;# um between a tree buffer and the middle of its loads
 set clock_trim_limit 25.0            ;# ps a leaf may trail its domain's mean
-set port_leaf_limit 15.0             ;# ps between a port register and the port-register mean, a third of the 47 ps check
+set spare_leaf_reach 20.0            ;# um from a spare flop to a free-running leaf
+set port_leaf_limit 15.0             ;# ps between a port register and its target, a third of the 47 ps check
+set west_port_lead 20.0              ;# ps at SS, West capture registers ahead of the dsp mean
+set west_port_tolerance 5.0          ;# ps a West capture leaf may trail its target
+set west_leaf_share 0.75             ;# share of West capture registers on a leaf that moves
 set port_leaf_buffer BUFx8_ASAP7_75t_SL
 set divider_instance u_clocks.divider
 set sram_clock_buffer BUFx4_ASAP7_75t_L
@@ -26,6 +30,8 @@ set sram_buffer_delay 25.0           ;# ps, first guess of the buffer and its wi
 set divider_cell DFFHQNx2_ASAP7_75t_SL
 set divider_clock_buffer BUFx4_ASAP7_75t_SL
 set tap_wire_delay 0.2               ;# ps per um, to move the divider tap
+set cfg_scan_buffer BUFx4_ASAP7_75t_SL
+set cfg_scan_tolerance 10.0          ;# ps at FF the cfg port registers may lead the scan reference in shift
 
 # TIMING REPAIR
 set hold_margin 5.0                  ;# ps, kept for the extracted parasitics

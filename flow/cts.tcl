@@ -42,6 +42,19 @@ foreach inst [sorted_macros] {
     [$inst findITerm clk] disconnect
 }
 
+# SPARE FLOP CLOCKS
+# The dsp spare flops of the clusters lie on a grid over the whole core, also in the channels between the
+# SRAMs and along the edges, where no registers are near. As sinks of the tree builder they formed leaves
+# of their own up to 45 ps behind the domain's mean, and the bank registers' branches came out 20 ps later
+# with them. They join the built tree on a nearby leaf instead.
+set spare_cluster_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_r\d+_c\d+_flop_\d+$} [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+        lappend spare_cluster_flops $inst
+    }
+}
+
 # TREES
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
@@ -135,11 +148,15 @@ proc tree_nets {net} {
     return $found
 }
 
+# The SRAM and divider taps' own nets are no taps for others.
 proc tap_candidates {trunk} {
     set candidates {}
     foreach net [tree_nets $trunk] {
         set driver [$net getFirstOutput]
         set inst [$driver getInst]
+        if {[string match *_clock_buffer [$inst getName]]} {
+            continue
+        }
         lassign [$inst getLocation] x y
         set arrival [pin_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
         lappend candidates [list $net $arrival $x $y]
@@ -176,158 +193,91 @@ set ungated {}
 foreach candidate $candidates {
     dict set ungated [[lindex $candidate 0] getName] 1
 }
-set mean [mean_arrival $dsp_pins]
-set leaves {}
-foreach pin $dsp_pins {
-    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-}
-set moved 0
-dict for {name pins} $leaves {
-    set leaf [[[$block findNet $name] getFirstOutput] getInst]
-    set input [$leaf findITerm A]
-    if {$input eq "NULL" || ![dict exists $ungated [[$input getNet] getName]]} {
-        continue
-    }
-    set excess [expr {[mean_arrival $pins] - $mean}]
-    if {$excess <= $clock_trim_limit} {
-        continue
-    }
-    set usable {}
-    foreach candidate $candidates {
-        if {[[lindex $candidate 0] getName] ne $name} {
-            lappend usable $candidate
-        }
-    }
-    lassign [$leaf getLocation] x y
-    set tap [nearest_tap $usable [expr {[pin_arrival [get_pins [$leaf getName]/A]] - $excess}] $x $y]
-    if {[lindex $tap 0] ne [$input getNet]} {
-        $input disconnect
-        $input connect [lindex $tap 0]
-        incr moved
-    }
-}
-estimate_parasitics -placement
-set dsp_arrival [mean_arrival $dsp_pins]
-puts [format "late leaves moved: %d, dsp leaves %.1f ps before, %.1f ps after" $moved $mean $dsp_arrival]
 
-# PORT REGISTERS
-# Port budgets count from the mean arrival at the registers on port paths, and each of those registers
-# must lie near that mean. The West capture register spans leaves of two branch depths, and a few port
-# registers hang on branch nets. The port registers more than port_leaf_limit from the mean are taken off
-# their leaves.
-proc port_register_pins {clock} {
-    set pins {}
-    set registers [concat \
-        [get_fanout -from [get_ports -quiet {s_axis_* s_axil_* mac_grant_*} -filter "direction == input"] -endpoints_only -only_cells -trace_arcs timing] \
-        [get_fanin -to [get_ports -quiet {m_axis_* s_axil_* mac_grant_*} -filter "direction == output"] -startpoints_only -only_cells -trace_arcs timing]]
-    set clock_registers {}
-    foreach register [all_registers -clock $clock] {
-        dict set clock_registers [get_full_name $register] 1
+proc trim_late_leaves {label} {
+    global block trunk dsp_pins ungated leaves clock_trim_limit dsp_arrival
+    set candidates [tap_candidates $trunk]
+    set mean [mean_arrival $dsp_pins]
+    set leaves {}
+    foreach pin $dsp_pins {
+        dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
     }
-    set seen {}
-    foreach register $registers {
-        set name [get_full_name $register]
-        if {![dict exists $clock_registers $name] || [dict exists $seen $name]} {
+    set moved 0
+    dict for {name pins} $leaves {
+        set leaf [[[$block findNet $name] getFirstOutput] getInst]
+        set input [$leaf findITerm A]
+        if {$input eq "NULL" || ![dict exists $ungated [[$input getNet] getName]]} {
             continue
         }
-        dict set seen $name 1
-        foreach pin [get_pins -quiet -of_objects $register -filter "is_clock"] {
-            lappend pins $pin
+        set excess [expr {[mean_arrival $pins] - $mean}]
+        if {$excess <= $clock_trim_limit} {
+            continue
         }
-    }
-    return $pins
-}
-
-set port_pins [port_register_pins dsp_clk]
-set port_names {}
-foreach pin $port_pins {
-    lappend port_names [get_full_name $pin]
-}
-set port_mean [mean_arrival $port_pins]
-set port_groups {}
-foreach pin $port_pins {
-    set name [[[sta::sta_to_db_pin $pin] getNet] getName]
-    if {abs([pin_arrival $pin] - $port_mean) > $port_leaf_limit && [dict exists $ungated $name]} {
-        dict lappend port_groups $name [get_full_name $pin]
-    }
-}
-
-# Each group of far port registers on one leaf gets a leaf buffer of its own at their centre. Its input
-# hangs on the ungated tree net that brings the group to the mean, estimated first and then measured,
-# as for the SRAM taps below.
-set port_buffer_master [$db findMaster $port_leaf_buffer]
-set candidates [tap_candidates $trunk]
-set index 0
-set port_taps {}
-dict for {name pin_names} $port_groups {
-    set buffer [odb::dbInst_create $block $port_buffer_master port_leaf_buffer_$index]
-    set net [odb::dbNet_create $block port_leaf_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    set x 0
-    set y 0
-    foreach pin_name $pin_names {
-        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-        $iterm disconnect
-        $iterm connect $net
-        lassign [lrange [$iterm getAvgXY] end-1 end] pin_x pin_y
-        incr x $pin_x
-        incr y $pin_y
-    }
-    set x [expr {$x / [llength $pin_names]}]
-    set y [expr {$y / [llength $pin_names]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set port_taps port_leaf_buffer_$index [list $pin_names $x $y $sram_buffer_delay]
-    incr index
-}
-detailed_placement
-
-for {set round 0} {$round < 3} {incr round} {
-    dict for {buffer_name tap} $port_taps {
-        lassign $tap pin_names x y offset
-        set buffer [$block findInst $buffer_name]
-        lassign [$buffer getLocation] x y
-        set input [$buffer findITerm A]
-        set best [nearest_tap $candidates [expr {$port_mean - $offset}] $x $y]
-        if {[$input getNet] ne "NULL"} {
+        set usable {}
+        foreach candidate $candidates {
+            if {[[lindex $candidate 0] getName] ne $name} {
+                lappend usable $candidate
+            }
+        }
+        lassign [$leaf getLocation] x y
+        set tap [nearest_tap $usable [expr {[pin_arrival [get_pins [$leaf getName]/A]] - $excess}] $x $y]
+        if {[lindex $tap 0] ne [$input getNet]} {
             $input disconnect
+            $input connect [lindex $tap 0]
+            incr moved
         }
-        $input connect [lindex $best 0]
     }
     estimate_parasitics -placement
-    dict for {buffer_name tap} $port_taps {
-        lassign $tap pin_names x y offset
-        set input_arrival [pin_arrival [get_pins $buffer_name/A]]
-        set offset [expr {[mean_arrival [get_pins $pin_names]] - $input_arrival}]
-        dict set port_taps $buffer_name [list $pin_names $x $y $offset]
-    }
-    set port_pins [get_pins $port_names]
-    set spread 0.0
-    foreach pin $port_pins {
-        set spread [expr {max($spread, abs([pin_arrival $pin] - $port_mean))}]
-    }
-    puts [format "port leaves: %d buffers for %d of %d registers, mean %.1f ps, farthest %.1f ps from it" \
-        [dict size $port_taps] [llength [concat {*}[dict values $port_groups]]] [llength $port_pins] \
-        [mean_arrival $port_pins] $spread]
-    set port_mean [mean_arrival $port_pins]
-    if {$round == 0 || $spread < $best_spread} {
-        set best_spread $spread
-        set best_taps {}
-        foreach buffer_name [dict keys $port_taps] {
-            dict set best_taps $buffer_name [[[$block findInst $buffer_name] findITerm A] getNet]
-        }
-    }
+    set dsp_arrival [mean_arrival $dsp_pins]
+    puts [format "late leaves %s moved: %d, dsp leaves %.1f ps before, %.1f ps after" $label $moved $mean $dsp_arrival]
 }
 
-# The taps of the round with the smallest spread stay.
-dict for {buffer_name net} $best_taps {
-    set input [[$block findInst $buffer_name] findITerm A]
-    $input disconnect
-    $input connect $net
+trim_late_leaves "after the tree"
+
+# Each spare flop takes the nearest leaf of the free-running dsp tree within spare_leaf_reach, or else
+# the nearest dsp leaf, since a long wire to a free-running leaf delays every register on it. Only leaves
+# whose registers lie within clock_trim_limit of the domain's mean take spares.
+set dsp_mean [mean_arrival $dsp_pins]
+set spare_leaves {}
+dict for {name pins} $leaves {
+    if {abs([mean_arrival $pins] - $dsp_mean) > $clock_trim_limit} {
+        continue
+    }
+    set net [$block findNet $name]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    lappend spare_leaves [list $net $x $y [dict exists $ungated $name]]
+}
+set spare_gated 0
+foreach flop $spare_cluster_flops {
+    lassign [$flop getLocation] x y
+    set best ""
+    set best_distance 1e30
+    set best_free ""
+    set best_free_distance 1e30
+    foreach leaf $spare_leaves {
+        lassign $leaf net leaf_x leaf_y free
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+        if {$free && $distance < $best_free_distance} {
+            set best_free_distance $distance
+            set best_free $net
+        }
+    }
+    if {$best_free ne "" && $best_free_distance <= $spare_leaf_reach * $units} {
+        set best $best_free
+    } else {
+        incr spare_gated
+    }
+    [$flop findITerm CLK] connect $best
 }
 estimate_parasitics -placement
+set dsp_pins [register_clock_pins dsp_clk]
 set dsp_arrival [mean_arrival $dsp_pins]
+puts [format "spare flops on leaves: %d, %d of them behind a clock gate, dsp leaves %.1f ps" \
+    [llength $spare_cluster_flops] $spare_gated [mean_arrival $dsp_pins]]
 
 # DIVIDER TAP
 # The tree builder balanced the divider as a dsp leaf. It moves to the trunk, so that the cfg leaves come
@@ -470,6 +420,220 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 
+# PORT REGISTER LISTS
+proc port_register_pins {clock inputs outputs} {
+    set pins {}
+    set registers {}
+    if {$inputs ne ""} {
+        lappend registers {*}[get_fanout -from [get_ports -quiet $inputs -filter "direction == input"] \
+            -endpoints_only -only_cells -trace_arcs timing]
+    }
+    if {$outputs ne ""} {
+        lappend registers {*}[get_fanin -to [get_ports -quiet $outputs -filter "direction == output"] \
+            -startpoints_only -only_cells -trace_arcs timing]
+    }
+    set clock_registers {}
+    foreach register [all_registers -clock $clock] {
+        dict set clock_registers [get_full_name $register] 1
+    }
+    set seen {}
+    foreach register $registers {
+        set name [get_full_name $register]
+        if {![dict exists $clock_registers $name] || [dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        foreach pin [get_pins -quiet -of_objects $register -filter "is_clock"] {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# WEST CAPTURE LEAVES
+# Port budgets count from the register nearest the mean arrival over all of the clock's registers. At
+# the fast corner the 5% derates put about 25 ps between that reference's early edge and a port
+# register's late one, which is more than the West input paths take from pin to register, and run 022
+# buffered them with 509 hold cells. The leaves that clock mostly West capture registers therefore hang
+# on a branch buffer of their own, whose input taps the tree early enough to put those registers
+# west_port_lead ahead of the domain's mean. A single branch loads the tap net with one pin: each leaf
+# tapped on its own loaded the early nets with a dozen, and the bank registers below them came out late.
+set west_pins [port_register_pins dsp_clk {s_axis_*} ""]
+set west_names {}
+foreach pin $west_pins {
+    dict set west_names [get_full_name $pin] 1
+}
+set west_leaves {}
+foreach pin $west_pins {
+    dict lappend west_leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set west_branch [odb::dbInst_create $block [$db findMaster $clock_root_buffer] west_branch_buffer]
+set west_branch_net [odb::dbNet_create $block west_branch_clock]
+$west_branch_net setSigType CLOCK
+[$west_branch findITerm Y] connect $west_branch_net
+set x 0
+set y 0
+set count 0
+dict for {name pins} $west_leaves {
+    set net [$block findNet $name]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {[llength $pins] < $west_leaf_share * $loads || ![dict exists $ungated $name]} {
+        continue
+    }
+    set leaf [[$net getFirstOutput] getInst]
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $west_branch_net
+    lassign [$leaf getLocation] leaf_x leaf_y
+    incr x $leaf_x
+    incr y $leaf_y
+    incr count
+}
+if {$count == 0} {
+    error "no leaf clocks mostly West capture registers"
+}
+set west_x [expr {$x / $count}]
+set west_y [expr {$y / $count}]
+
+# The branch buffer sits beside the driver of its tap net and drives the long wire to the leaves itself,
+# so that the tap net, often the trunk, grows by a short stub only.
+set candidates [tap_candidates $trunk]
+set west_input [$west_branch findITerm A]
+set offset [expr {2 * $sram_buffer_delay}]
+for {set round 0} {$round < 4} {incr round} {
+    set target [expr {[mean_arrival $dsp_pins] - $west_port_lead}]
+    set best [nearest_tap $candidates [expr {$target - $offset}] $west_x $west_y]
+    if {[$west_input getNet] ne "NULL"} {
+        $west_input disconnect
+    }
+    $west_input connect [lindex $best 0]
+    $west_branch setLocation [lindex $best 2] [lindex $best 3]
+    $west_branch setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+    set west_arrival [mean_arrival $west_pins]
+    set offset [expr {$west_arrival - [pin_arrival [get_pins west_branch_buffer/A]]}]
+    set error [expr {$west_arrival - [mean_arrival $dsp_pins] + $west_port_lead}]
+    puts [format "West branch on %s: %d leaves, West registers %.1f ps, %+.1f ps from their target" \
+        [[lindex $best 0] getName] $count $west_arrival $error]
+    if {$round == 0 || abs($error) < abs($best_error)} {
+        set best_error $error
+        set best_net [lindex $best 0]
+    }
+}
+$west_input disconnect
+$west_input connect $best_net
+$west_branch setLocation {*}[[[$best_net getFirstOutput] getInst] getLocation]
+detailed_placement
+estimate_parasitics -placement
+set dsp_arrival [mean_arrival $dsp_pins]
+puts [format "West branch on %s: West registers %.1f ps, dsp leaves %.1f ps" [$best_net getName] \
+    [mean_arrival $west_pins] $dsp_arrival]
+
+# PORT REGISTERS
+# Port budgets count from the mean arrival at the registers on port paths, and each of those registers
+# must lie near that mean. A few port registers hang on branch nets. The port registers more than
+# port_leaf_limit from the mean of the port registers other than the West capture registers are taken
+# off their leaves.
+set port_pins {}
+set port_names {}
+foreach pin [port_register_pins dsp_clk {s_axis_* s_axil_* mac_grant_*} {m_axis_* s_axil_* mac_grant_*}] {
+    if {![dict exists $west_names [get_full_name $pin]]} {
+        lappend port_pins $pin
+        lappend port_names [get_full_name $pin]
+    }
+}
+set port_mean [mean_arrival $port_pins]
+set port_groups {}
+foreach pin $port_pins {
+    set name [[[sta::sta_to_db_pin $pin] getNet] getName]
+    if {abs([pin_arrival $pin] - $port_mean) > $port_leaf_limit && [dict exists $ungated $name]} {
+        dict lappend port_groups $name [get_full_name $pin]
+    }
+}
+
+# Each group of far port registers on one leaf gets a leaf buffer of its own at their centre. Its input
+# hangs on the ungated tree net that brings the group to the mean, estimated first and then measured,
+# as for the SRAM taps below.
+set port_buffer_master [$db findMaster $port_leaf_buffer]
+set candidates [tap_candidates $trunk]
+set index 0
+set port_taps {}
+dict for {name pin_names} $port_groups {
+    set buffer [odb::dbInst_create $block $port_buffer_master port_leaf_buffer_$index]
+    set net [odb::dbNet_create $block port_leaf_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach pin_name $pin_names {
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        $iterm disconnect
+        $iterm connect $net
+        lassign [lrange [$iterm getAvgXY] end-1 end] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $pin_names]}]
+    set y [expr {$y / [llength $pin_names]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set port_taps port_leaf_buffer_$index [list $pin_names $x $y $sram_buffer_delay]
+    incr index
+}
+detailed_placement
+
+for {set round 0} {$round < 3} {incr round} {
+    dict for {buffer_name tap} $port_taps {
+        lassign $tap pin_names x y offset
+        set buffer [$block findInst $buffer_name]
+        lassign [$buffer getLocation] x y
+        set input [$buffer findITerm A]
+        set best [nearest_tap $candidates [expr {$port_mean - $offset}] $x $y]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    dict for {buffer_name tap} $port_taps {
+        lassign $tap pin_names x y offset
+        set input_arrival [pin_arrival [get_pins $buffer_name/A]]
+        set offset [expr {[mean_arrival [get_pins $pin_names]] - $input_arrival}]
+        dict set port_taps $buffer_name [list $pin_names $x $y $offset]
+    }
+    set port_pins [get_pins $port_names]
+    set spread 0.0
+    foreach pin $port_pins {
+        set spread [expr {max($spread, abs([pin_arrival $pin] - $port_mean))}]
+    }
+    puts [format "port leaves: %d buffers for %d of %d registers, mean %.1f ps, farthest %.1f ps from it" \
+        [dict size $port_taps] [llength [concat {*}[dict values $port_groups]]] [llength $port_pins] \
+        [mean_arrival $port_pins] $spread]
+    set port_mean [mean_arrival $port_pins]
+    if {$round == 0 || $spread < $best_spread} {
+        set best_spread $spread
+        set best_taps {}
+        foreach buffer_name [dict keys $port_taps] {
+            dict set best_taps $buffer_name [[[$block findInst $buffer_name] findITerm A] getNet]
+        }
+    }
+}
+
+# The taps of the round with the smallest spread stay.
+dict for {buffer_name net} $best_taps {
+    set input [[$block findInst $buffer_name] findITerm A]
+    $input disconnect
+    $input connect $net
+}
+estimate_parasitics -placement
+set dsp_arrival [mean_arrival $dsp_pins]
+
 # LEGALIZATION
 global_connect
 detailed_placement
@@ -485,6 +649,10 @@ puts $file [format "cfg leaves  %4d  mean %6.1f ps  divider on %s" [llength $cfg
     [[$tap_input getNet] getName]]
 set mac_pins [register_clock_pins mac_clk]
 puts $file [format "mac leaves  %4d  mean %6.1f ps" [llength $mac_pins] [mean_arrival $mac_pins]]
+puts $file [format "West capture registers %d  mean %6.1f ps, %+.1f ps from the dsp mean" [llength $west_pins] \
+    [mean_arrival $west_pins] [expr {[mean_arrival $west_pins] - [mean_arrival $dsp_pins]}]]
+puts $file [format "other port registers %d  mean %6.1f ps, %+.1f ps from the dsp mean" [llength $port_pins] \
+    [mean_arrival [get_pins $port_names]] [expr {[mean_arrival [get_pins $port_names]] - [mean_arrival $dsp_pins]}]]
 foreach inst [sorted_macros] {
     set name [$inst getName]
     set count [llength [dict get $bank_clock_pins $name]]

@@ -69,6 +69,56 @@ if {$step eq "func_SS"} {
     lappend log [summary "$step setup"]
 }
 
+if {$step eq "shift_FF"} {
+    # CFG SCAN CLOCK
+    # In shift the cfg mux takes scan_clk straight from the port, without the divider's path that levels
+    # the cfg leaves with the dsp leaves in func. The cfg leaves then come out ahead of the scan reference
+    # register, and every AXI4-Lite output would need hold buffers against it. Clock buffers on the mux's
+    # scan input bring the port registers of the cfg tree level with the reference.
+    set reference ""
+    foreach key [array names ::clock_arrival::chosen scan_clk,*] {
+        set reference [string range $key [string length scan_clk,] end]
+    }
+    if {$reference eq ""} {
+        error "the constraints chose no reference register for scan_clk"
+    }
+    set axil_pins {}
+    foreach register [get_fanin -to [get_ports -filter "direction == output" s_axil_*] -startpoints_only \
+            -only_cells -trace_arcs timing] {
+        set pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {[llength $pin]} {
+            lappend axil_pins [get_full_name $pin]
+        }
+    }
+    proc axil_lag {} {
+        global reference axil_pins
+        set sum 0.0
+        foreach pin $axil_pins {
+            set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+        }
+        return [expr {[get_property [get_pins $reference] arrival_max_rise] - $sum / [llength $axil_pins]}]
+    }
+    set scan_input [get_pins [dict get $clock_muxes cfg]/B1]
+    set lag [axil_lag]
+    set count 0
+    while {$lag > $cfg_scan_tolerance && $count < 8} {
+        set net [get_full_name [get_nets -of_objects $scan_input]]
+        insert_buffer -buffer_cell $cfg_scan_buffer -net $net -load_pins $scan_input \
+            -buffer_name cfg_scan_clock_buffer_$count -net_name cfg_scan_clock_$count
+        # Supplies first, since global_connect skips a dont_touch instance.
+        global_connect
+        set buffer [[[[sta::sta_to_db_pin $scan_input] getNet] getFirstOutput] getInst]
+        $buffer setDoNotTouch 1
+        detailed_placement
+        estimate_parasitics -placement
+        set lag [axil_lag]
+        incr count
+    }
+    lappend log [format "%-22s %s %d cfg scan clock buffers, AXI4-Lite registers %.1f ps behind the reference" \
+        "$step cfg scan clock" $corner $count [expr {-$lag}]]
+    puts [lindex $log end]
+}
+
 # HOLD
 set hold_before [instance_names]
 set margin [expr {$mode eq "func" ? $hold_margin : $shift_hold_margin}]
