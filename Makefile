@@ -20,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 ECO_ROUTE ?= guides
 export BUILD_DIR THREADS N_ENGINES RTL_FILES ECO_ROUTE
 
-.PHONY: all synth synth-modules floorplan pdn place report stitch cts repair route eco final gds final-report signoff check check-floorplan check-floorplan-fails ci-place ci-scan early clean FORCE
+.PHONY: all synth synth-modules floorplan pdn place report stitch cts repair route eco final gds final-report bumps signoff eco-rehearsal check check-floorplan check-floorplan-fails ci-place ci-scan early clean FORCE
 
 all: report check-floorplan
 
@@ -62,7 +62,7 @@ $(BUILD_DIR)/report.stamp: $(BUILD_DIR)/placed.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/report.tcl $(FUNC_SDC_FILES))
 
 $(BUILD_DIR)/stitch.stamp: $(BUILD_DIR)/placed.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl flow/fanout_trees.tcl)
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl flow/spares.tcl flow/fanout_trees.tcl)
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/scan.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/cts.tcl flow/chain_order.tcl $(FUNC_SDC_FILES))
@@ -166,9 +166,47 @@ $(VIEW_DIR)/$(DESIGN)_FF.spef: $(BUILD_DIR)/views.stamp
 
 views: $(VIEW_DIR)/$(DESIGN)_FF.spef
 
+# METAL-ONLY ECO
+# The rehearsal splices a spare inverter pair into one net of each clock domain of the base's final
+# database and routes only the changed nets, with every other wire held (Metal-only ECO, Steps).
+# Like the views, its stamp hashes the base's final files and names no rule of theirs, so it never
+# reruns a base stage.
+ECO_BASE ?= $(BUILD_DIR)
+ECO_DIR ?= build/$(DESIGN)_eco
+ECO_BASE_FILES := $(addprefix $(ECO_BASE)/,final.odb final.def final.spef)
+REHEARSAL_STEPS := func_SS func_FF shift_SS shift_FF edit
+ECO_SESSION := BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_DIR)
+
+$(ECO_DIR)/eco.stamp: FORCE
+	@for file in $(ECO_BASE_FILES); do test -s $$file || { echo "no $$file: make final first"; exit 1; }; done
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	$(call stamp,$(ECO_BASE_FILES) flow/setup.tcl flow/backend.tcl flow/gds.sh $(wildcard eco/*.tcl eco/*.py))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/eco.stamp
+	date +%s > $(ECO_DIR)/started
+	for step in $(REHEARSAL_STEPS); do \
+		ECO_STEP=$$step $(ECO_SESSION) $(OPENROAD) -log $(ECO_DIR)/logs/rehearsal_$$step.log eco/rehearsal.tcl || exit 1; \
+	done
+	openroad -python -no_splash -exit eco/hold_wires.py $(ECO_DIR)/patched.def $(ECO_DIR)/changed.txt \
+		$(ECO_DIR)/scratch.def > $(ECO_DIR)/logs/hold_wires.log 2>&1 || { tail $(ECO_DIR)/logs/hold_wires.log; exit 1; }
+	$(ECO_SESSION) $(OPENROAD) -log $(ECO_DIR)/logs/route.log eco/route.tcl
+	python3 eco/splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed_scratch.def $(ECO_DIR)/changed.txt $(ECO_DIR)/spliced.def
+	$(ECO_SESSION) $(OPENROAD) -log $(ECO_DIR)/logs/finish.log eco/finish.tcl
+	openroad -python -no_splash -exit eco/check_routes.py $(ECO_DIR)/final.def $(ECO_DIR)/changed.txt \
+		$(ECO_DIR)/reports/check_routes.txt > $(ECO_DIR)/logs/check_routes.log 2>&1 \
+		|| { tail $(ECO_DIR)/logs/check_routes.log; exit 1; }
+	python3 eco/compare.py $(ECO_BASE)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/touched.txt $(ECO_DIR)/reports/compare.txt
+	bash flow/gds.sh $(ECO_DIR)
+	{ cat $(ECO_DIR)/reports/compare.txt $(ECO_DIR)/reports/check_routes.txt; grep -h '^hold_wires:' $(ECO_DIR)/logs/hold_wires.log; \
+		echo "run time $$(( $$(date +%s) - $$(cat $(ECO_DIR)/started) )) s"; } >> $(ECO_DIR)/reports/eco.txt
+	cat $(ECO_DIR)/reports/eco.txt
+
+eco-rehearsal: $(ECO_DIR)/final.gds
+
 # SIGN-OFF
-# Every result from the committed files to GDS and the hand-off views, then the sign-off command and the
-# project's own checks.
+# Every result from the committed files to GDS and the hand-off views, then the sign-off command, the
+# drop fed at the M9 supply pins beside the project's own checks, and the metal-only ECO rehearsal with
+# its own sign-off.
 # All of them run even when one fails, and the target fails if any did.
 SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 
@@ -180,11 +218,26 @@ final-report: $(BUILD_DIR)/final.odb
 	cat $(BUILD_DIR)/reports/final_summary_*_SS.txt $(BUILD_DIR)/reports/final_summary_*_FF.txt \
 		> $(BUILD_DIR)/reports/final_summary.txt
 
+# The sign-off drop is fed at the chip's bumps, on the M8 and M9 straps of the final database.
+bumps: $(BUILD_DIR)/final.odb
+	$(OPENROAD) -log $(LOG_DIR)/bumps.log flow/bumps.tcl
+
 signoff: $(BUILD_DIR)/final.gds final-report views
 	@mkdir -p $(TMPDIR)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	mkdir -p $(LOG_DIR); \
+	signoff run signoff/$(DESIGN).toml -D feed=straps --only ir -j 4 --out $(SIGNOFF_DIR)_straps \
+		> $(LOG_DIR)/signoff_straps.log 2>&1 & straps=$$!; \
 	THREADS=$(THREADS) bash tests/project_checks.sh || status=1; \
+	wait $$straps || status=1; \
+	cat $(LOG_DIR)/signoff_straps.log; \
+	$(MAKE) eco-rehearsal || status=1; \
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports; \
+	signoff run signoff/$(DESIGN).toml -D variant=eco -j $(THREADS) --out $(SIGNOFF_DIR)_eco \
+		> $(ECO_DIR)/logs/signoff.log 2>&1 || status=1; \
+	cat $(ECO_DIR)/logs/signoff.log; \
+	tail -n 1 $(ECO_DIR)/logs/signoff.log >> $(ECO_DIR)/reports/eco.txt; \
 	exit $$status
 
 synth-modules: $(BUILD_DIR)/synth.stamp
@@ -223,7 +276,7 @@ ci-place: $(BUILD_DIR)/global.odb
 
 # CI: chains stitched on the globally placed database, and flushed in simulation.
 $(BUILD_DIR)/global_stitch.stamp: $(BUILD_DIR)/global.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl flow/fanout_trees.tcl)
+	$(call stamp,$< flow/setup.tcl flow/backend.tcl flow/stitch.tcl flow/spares.tcl flow/fanout_trees.tcl)
 
 $(BUILD_DIR)/global_scan.odb: $(BUILD_DIR)/global_stitch.stamp
 	STITCH_INPUT=global STITCH_OUTPUT=global_scan $(OPENROAD) -log $(LOG_DIR)/global_stitch.log flow/stitch.tcl

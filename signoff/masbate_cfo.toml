@@ -1,10 +1,11 @@
-include = "signoff/masbate_cfo.limits.toml"
+include = ["signoff/masbate_cfo.limits.toml", "signoff/masbate_cfo_$variant.toml", "signoff/masbate_cfo_$feed.toml"]
 design = "design.json"
 
-[files]
-synth = "build/masbate_cfo/synth.v"
-odb = "build/masbate_cfo/final.odb"
-gds = "build/masbate_cfo/final.gds"
+# The drop is judged fed at the chip's bumps. With feed = "straps" it is fed at every M9 supply pin instead,
+# the figure of the earlier releases.
+[vars]
+variant = "base"
+feed = "bumps"
 
 [[mode]]
 name = "func"
@@ -84,12 +85,3 @@ from = ["cfg_rst_n", "dsp_rst_n"]
 to = ["u_clocks.u_joint_sync.channel[*].u_first"]
 modes = ["func"]
 reason = "the joint reset (both low), synchronized into dsp_clk to clear the divider once on release"
-
-# HAND-OFF VIEWS
-[[rebuilt]]
-committed = "views/masbate_cfo.lef"
-built = "build/masbate_cfo/views/masbate_cfo.lef"
-
-[[rebuilt]]
-committed = "views/masbate_cfo_*.lib"
-built = "build/masbate_cfo/views/masbate_cfo_*.lib"

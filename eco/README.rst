@@ -1,0 +1,145 @@
+Metal-only ECO
+==============
+
+We make a late fix on the routed block with spare cells and new wires
+alone, so that only the metal and via masks change. The base's RTL and
+flow stay as they are and ``make`` rebuilds the base database. The ECO is a
+set of scripts in this folder that start from the base's final database.
+
+The present scripts are a rehearsal. They leave the function unchanged and
+splice a pair of spare inverters into one short net of each clock domain
+(``dsp_clk``, ``cfg_clk`` and ``mac_clk``), as a real fix would use the
+spares. Since the function does not change, there is no RTL or bench patch.
+A functional fix would carry its RTL change as a patch in this folder,
+which make applies to a copy of the RTL, and its sign-off would take the
+resynthesized netlist as ``files.synth``.
+
+Running it
+----------
+
+``make eco-rehearsal`` builds ``build/masbate_cfo_eco/final.odb``,
+``final.def``, ``final.v`` and ``final.gds`` from the base's ``final.odb``,
+``final.def`` and ``final.spef``. Its stamp hashes those files and the
+scripts, so it never reruns a base stage. ``ECO_BASE`` names another base
+folder. ``make signoff`` runs it after the base's sign-off and then signs
+it off as the ``eco`` variant::
+
+    signoff run signoff/masbate_cfo.toml -D variant=eco --out build/signoff/masbate_cfo_eco
+
+The variant (``signoff/masbate_cfo_eco.toml``) includes the same locked
+limits, so ``lock`` judges it. Its ``[frozen]`` table starts from the
+base's final database and keeps the base layers, placement, pins, ports,
+clock trees and logic. Sign-off reads its ``layers`` as the masks that must
+not change, so it lists M5 to M9 and V4 to V8. The rehearsal changes M1 to
+M4 and V1 to V3, as ``compare.py`` measures, and a fix that needs a higher
+layer must take it off that list.
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - step
+   * - ``rehearsal.tcl``, ``ECO_STEP`` = ``func_SS`` to ``shift_FF``
+     - slack of the candidate nets, one mode and corner a session, as
+       sign-off times them
+   * - ``rehearsal.tcl``, ``ECO_STEP`` = ``edit``
+     - choice of nets and spares, the splice, and the patched DEF without
+       the changed nets' wires
+   * - ``hold_wires.py``
+     - scratch DEF in which every other net is special, its wires and vias
+       as special wiring
+   * - ``route.tcl``
+     - global and detailed route of the changed nets in a scratch session
+       from that DEF
+   * - ``splice.py``
+     - the routed nets' wiring into the patched DEF
+   * - ``finish.tcl``
+     - a fresh database from the spliced DEF, dont_touch marks set again
+   * - ``check_routes.py``
+     - opens and shorts of the changed nets, from their shapes, pins and
+       the shapes around them
+   * - ``compare.py``
+     - placement, pins, supply wires and every other net's wiring against
+       the base, and the layers that changed
+   * - ``flow/gds.sh``
+     - the GDS, streamed from the ECO's own folder
+
+The detailed router cannot route a few nets on the routed database. It
+moves neighbours and the clock trunks, and on run 017's ECO database it
+stopped on signal 11 (Closure runs, ECO route trials). In a session read
+from a DEF in which every other net is special, the routers take those
+wires as fixed shapes and route only the regular nets.
+
+Choice of nets and spares
+-------------------------
+
+The spares are the instances named ``spare_*``. A free pair is two
+inverters whose inputs sit on a TIELO of their cluster and whose outputs
+are open. That name pattern in ``rehearsal.tcl`` is the only setting that
+a new base should need.
+
+A candidate net has one driver and up to four loads, all standard cells,
+with no port, macro, clock, scan enable or scan input pin and nothing
+dont_touch. Its pins span at most 20 um, and a free pair lies within 20 um
+of them. In each domain we take the candidate with the shortest detour
+through a free pair among those with at least 150 ps of setup slack and
+30 ps of hold slack in ``func`` at SS and FF, and in ``shift`` where the
+net is timed there. The edit session prints each choice with its slacks,
+length and detour.
+
+The driver keeps the net and feeds the first inverter, which feeds the
+second, which drives every load. The inverters leave their tie net, and a
+tie net left with no load is removed and its TIELO output left open.
+
+Records
+-------
+
+``build/masbate_cfo_eco/reports/eco.txt`` holds the choices and their
+slacks, the spares used, the nets routed and removed, the changed layers,
+the opens and shorts check, the run time and, after ``make signoff``, the
+verdict line. ``reports/compare.txt`` holds the comparison with the base.
+
+The ``eco`` variant has no row in the run table yet, so its ``record``
+check fails until the first sign-off on a base with spares is run once with
+``--record`` and the table is committed.
+
+Rehearsal on run 022
+--------------------
+
+Run 022 has no spares, so we proved the scripts on a copy of its final
+database to which a test rig outside the repository added six clusters of
+a TIELO and two INVx1, each in the place of one decap cell near registers
+of one domain, with their tie nets routed by these same scripts. The
+rehearsal then took these nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - net
+     - spares
+     - worst setup / hold slack before (ps)
+   * - ``dsp_clk``
+     - ``_015066_``, 1 load, 4.3 um
+     - ``spare_1_inv0``, ``spare_1_inv1``
+     - 341.1 / 111.3
+   * - ``cfg_clk``
+     - ``_017019_``, 2 loads, 3.2 um
+     - ``spare_2_inv0``, ``spare_2_inv1``
+     - 1587.8 / 45.4
+   * - ``mac_clk``
+     - ``_016562_``, 1 load, 0.6 um
+     - ``spare_4_inv0``, ``spare_4_inv1``
+     - 930.1 / 37.4
+
+Nine nets were routed and three tie nets removed, on M1 to M4 and V1 to V3.
+The other 113,851 nets, the placement, pins and supply wires came out
+identical to the base, with no open or short on the changed nets and no
+violation left by the router. The scratch route took 84 s and the whole
+target 12.5 minutes on 4 threads, most of it in the four timing sessions.
+Sign-off of the variant passed every check but ``record`` (29 passed, with
+the base's setup and hold slack of 29.1 ps and 8.2 ps), in 58 minutes on
+4 threads.

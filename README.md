@@ -115,8 +115,9 @@ Run 022).
 | `tb/` | self-checking top-level testbench |
 | `tests/` | cases, the loop-engine unit bench, the scan shift simulation, the four-state reset simulation, the check scripts |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | Tcl flow: synthesis, scan replacement, floorplan, power grid, placement, chain stitching and the scan_en tree, clock trees, timing repair, routing, the ECO stage, fill and views, GDS, reports, the floorplan check, the target measurement, the routed fanout check and the hold-cell classes |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items |
+| `flow/` | Tcl flow: synthesis, scan replacement, floorplan, power grid, placement, spare cells, chain stitching and the scan_en tree, clock trees, timing repair, routing, the ECO stage, fill and views, GDS, reports, the floorplan check, the target measurement, the routed fanout check and the hold-cell classes |
+| `eco/` | metal-only ECO on the final database with spare cells, routing only the changed nets, and its notes (Metal-only ECO) |
+| `signoff/` | sign-off configuration with its `base` and `eco` variants, the bump feed points, the specification's locked limits, open items |
 | `runs/` | run table, run records, the layout picture and report excerpts |
 
 ## Building and testing
@@ -147,7 +148,10 @@ run signoff/masbate_cfo.toml` and the project checks (`tests/project_checks.sh`:
 scan shift simulation and four-state reset simulation on the final netlist,
 the target measurement, the routed slew of the scan_en tree and of every net
 above 64 loads, the hold cells by class, and each check's failure on a bad
-input). It takes about 115 minutes on 8 threads on an idle machine (run 016); runs 018, 020
+input). It then builds the metal-only ECO rehearsal (`make eco-rehearsal`, into
+`build/masbate_cfo_eco/`) and signs it off as the `eco` variant (`signoff run
+signoff/masbate_cfo.toml -D variant=eco`) into `build/signoff/masbate_cfo_eco/`.
+It takes about 115 minutes on 8 threads on an idle machine (run 016); runs 018, 020
 and 021 took 5 h 07 min, 4 h 03 min and 4 h 14 min beside other runs. It runs outside CI.
 
 The stages are make targets that rerun when the content of their inputs
