@@ -145,3 +145,84 @@ handled the same way.
        the other result registers return. Newer results replace unread ones
        and ``RESULT_OVERWRITE`` counts them.
      - Bench run ``results``
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 (spare cells, a metal-programmable revision, a
+rehearsed metal-only ECO, the ports hold class, the drop at the bumps) was
+read once against the requirements, the project at release 1.1 and the
+sign-off command's documentation, for steps that conflict with each other,
+with sign-off, with scan or with timing. The plan carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The rehearsal ran outside ``make signoff`` under a configuration of
+       its own name, while the ECO belongs inside ``make signoff`` and
+       ``lock`` wants the locked limits of the configuration's name. A
+       rehearsal that could not route would have left the release
+       undecided.
+     - high
+     - The rehearsal is the ``eco`` variant of ``masbate_cfo``, which
+       includes the same locked limits, and ``make signoff`` runs it after
+       the base's sign-off. After three well-founded failed attempts it
+       would stay open in its own configuration and the release would say
+       that the base is not shown ECO-ready.
+     - The variant's sign-off with ``frozen`` judged: passed on a test base
+       built from run 022 with six added clusters (29 checks, ``record``
+       open for want of a row); on the release base, not yet run
+   * - E2
+     - Spares, revision cells, grid and port fixes change the views and the
+       main figures, so a first clean build fails ``rebuilt`` and
+       ``record``.
+     - high
+     - A candidate build to the views and ``signoff run --record``, with its
+       views and record committed, and then the unbroken clean build that
+       must reproduce them.
+     - ``rebuilt`` and ``record`` in the release build; not yet run
+   * - E3
+     - Sign-off takes the kit's M8 and M9 resistances and feeds each source
+       as a point, so one point per bump reads far higher than the flow's
+       1.80% estimate, and the strap-fed figure is lost once sources are
+       set.
+     - high
+     - Each bump feeds every strap of its net under its footprint, at the
+       M8 to M9 crossings. The grid would be strengthened early if it
+       missed 3%. The strap-fed figure comes from ``--only ir`` on the same
+       database without sources (``-D feed=straps``).
+     - Sign-off ``ir`` with the bump sources on run 022's final database:
+       1.43% and 1.70%; strap-fed 0.29% and 0.39%. The 1.80% estimate turned
+       out to be strap-fed too (Masbate-CFO integration, Supplies)
+   * - E4
+     - The port budgets count from the register nearest the mean of all the
+       clock's registers, not from the mean of the port registers that the
+       tree script centred on. An earlier port leaf moves the hold need onto
+       the port registers' fan-out hops, so the ports class can fall while
+       the total does not.
+     - high
+     - The West capture registers are placed against the dsp mean, 20 ps
+       ahead of it at SS, on a branch of their own. Both the ports class (at
+       most 220) and the total (at most 1,000 hold cells) are judged, and
+       the port offsets at SS and FF are stated against the 47.1 ps bound.
+     - Hold classes and sign-off ``clocks`` of the candidate run; not yet
+       run
+   * - E5
+     - Plain spare flops would break the rule that every functional flop has
+       a scan twin once a fix uses one, and spare scan flops with SE tied
+       would break the reason for the shift D-pin false path.
+     - high
+     - Spare flops are the kit's scan flop with SE on ``scan_en`` and D and
+       SI tied, left off the chains by name (``spare_*``); a fix that uses
+       one threads it into its chain in metal.
+     - The stitching's exclusion (``flow/stitch.tcl``) and the scan shift
+       simulation of the stitched netlist (no spare on a chain, every chain
+       flushed); the scan-select proof is per kit cell and unchanged. On the
+       release netlist, not yet run

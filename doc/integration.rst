@@ -581,16 +581,96 @@ x = 8.360 + 8.64 k um and VSS straps at x = 5.160 + 8.64 k um, for k = 0 to
 27. The strap pitch is closer than a 10 um bump is wide, so every bump lands
 on straps of both nets.
 
-The sign-off drop is static at TT with ideal supplies at every M9 pin shape,
-so it shows only the grid below M9. The flow's own estimate with bumps of
-10 um on a 50 um pitch is older (run 004, at placement). The chip's drop
-analysis with its real bump map therefore replaces both.
+The sign-off drop is static at TT and is fed at the bump plan of the
+interface note (Masbate-CFO interface, Supply bumps): 10 um bumps on a
+50 um array, ``VDD`` and ``VSS`` in a checkerboard, 10 of each. Each bump
+feeds every M9 strap of its net that it covers, at each crossing with an M8
+strap of that net under it, since current enters the grid below M9 only
+through those via arrays. ``flow/bumps.tcl`` writes these feed points from
+the final database into the sign-off configuration's bump file. Fed so,
+run 022's final database drops 1.43% (10.0 mV) on ``VDD`` and 1.70%
+(11.9 mV) on ``VSS``, worst over SRAM bank 0 in the south-west for ``VSS``
+and beside the SRAM row near x = 200 um for ``VDD``. The same database fed
+at every M9 pin shape, the figure of the earlier releases, drops 0.29% and
+0.39%; ``make signoff`` keeps that figure beside the other (``-D
+feed=straps``). Both are sign-off runs with ``--only ir``.
+
+The earlier note of 1.80% and 1.71% with bumps (run 004) was not fed at
+bumps. OpenROAD feeds a net at its block pins wherever it has them and then
+ignores the bump setting, and the grid has had its M9 pins from the start,
+so that figure was a strap-fed one with the flow's own M8 and M9
+resistances. A chip with another bump map needs its own analysis.
 
 Power is taken at TT on the sign-off bench's workload run in ``func``. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. The SRAM figure is the macro model's own power plus the 3.5 mW per SRAM
 that the sign-off configuration adds, since the model's figure is not a
 measured one.
+
+Spare cells
+-----------
+
+Clusters of spare cells lie on a 24 um grid over the standard-cell area, in
+the channels between the SRAMs too, so that no point of it is farther than
+20 um from a cluster (16.95 um at most in run 023's stitch stage). Grid
+points deep inside an SRAM are dropped, which leaves 79 clusters. Every
+spare instance and net is named ``spare_*``. The stitch stage writes the
+list and a picture of the map (``reports/spares.txt`` and
+``reports/spares.png``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - in each cluster
+     - cells
+   * - inverters and a buffer
+     - 2 INVx1, BUFx2
+   * - gates
+     - 2 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1, AO21x1, OA21x2, XOR2x2
+   * - flops on ``dsp_clk``
+     - 2 SDFHx1
+   * - tie
+     - TIELOx1, which holds every input of the cluster low
+
+Eight more spare flops on ``cfg_clk`` sit in the middle of the register
+block and four on ``mac_clk`` in the middle of the grant FIFO, each group
+with its own tie. All are LVT, x1 or x2, the sizes that repair uses on this
+block's short nets. The spares take 1.07% of the standard-cell area (151.9
+um2, 1,199 instances). The gates and ties are dont_touch, and so are their
+tie nets, so that no repair uses them; a fix clears both marks on the cells
+it takes. The spare flops are the kit's scan flop with SE on the
+``scan_en`` tree and D and SI tied low, and they are on no chain: a fix that
+uses one threads it into a chain of its domain in metal. The cfg and mac
+spare flops are sinks of their trees. The dsp spare flops of the clusters
+join the built tree on the nearest free-running leaf within 20 um, or else
+on the nearest dsp leaf, which can lie behind a clock gate: a fix that uses
+one of those must take the gate's enable into account.
+
+Each bit of the metal revision (``ID`` [7:0], Masbate-CFO interface,
+Registers) has a tie-high and a tie-low cell side by side, fixed at
+placement; ``reports/revision.txt`` gives their places.
+
+Metal fixes
+-----------
+
+A late fix is made on the signed-off base in metal and vias alone, with the
+spares. The base is rebuilt and signed off with ``make signoff`` as usual.
+The fix goes into ``eco/`` as an edit script in place of
+``eco/rehearsal.tcl``, with its RTL change, if any, as a patch there that
+make applies to a copy of the RTL. The edit clears dont_touch on the spares
+it takes, reconnects them, and writes the patched DEF and the list of
+changed nets. ``make eco-rehearsal`` then routes only those nets, in a
+scratch session in which every other net is held as special wiring, checks
+the router's violations, opens and shorts, and that all other wiring,
+placement and supply are identical to the base, and writes the ECO's
+database, netlist and GDS under ``build/masbate_cfo_eco/``. It is signed
+off with ``signoff run signoff/masbate_cfo.toml -D variant=eco``, whose
+``[frozen]`` table keeps the base layers, placement, pins, clock trees and
+logic and names the masks that must not change (M5 to M9, V4 to V8). A
+functional fix also sets ``files.synth`` to the resynthesized netlist. The
+present script is a rehearsal that leaves the function unchanged: it
+splices a spare inverter pair into one short net of each clock domain
+(Metal-only ECO, in ``eco/``).
 
 Keep-out
 --------
@@ -687,9 +767,10 @@ that build.
    * - static drop at TT, 0.7 V, fed at the 28 M9 pin shapes of each rail
      - 0.39% (2.7 mV), limit 3%
      - sign-off
-   * - static drop with 10 um bumps on a 50 um pitch
-     - VDD 1.80%, VSS 1.71% (flow estimate at placement)
-     - flow report, run 004
+   * - static drop at TT fed at the bump plan (Masbate-CFO interface,
+       Supply bumps)
+     - VDD 1.43%, VSS 1.70%, on run 022's final database
+     - sign-off ``--only ir`` with the bump feed points
    * - keep-out
      - no cell and no wire or via on M1 to M4 inside, while 8 routed
        segments on M5, 2 on M6 and one M5 to M6 via, and the supply straps
@@ -701,11 +782,8 @@ that build.
        as their LEF pins.
      - sign-off
 
-The drop with bumps rests on run 004's placement, since no later run feeds
-the grid at bumps. It still stands for this database because the grid below
-M9 (straps, pitches and vias) and the SRAM row have not changed since run
-004 (the grid script has changed only in its comments since), and the cell power at TT has grown by under 1% since run 013. The chip's
-own drop analysis with its real bump map replaces it.
+The bump-fed drop was judged on run 022's final database, whose grid and
+SRAM row equal run 021's; run 021 itself was judged fed at its M9 pins only.
 
 Hand-off views
 --------------

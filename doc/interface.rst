@@ -459,3 +459,21 @@ Requests that meet
        data of the running burst
    * - marked burst dropped for spacing, length or idle
      - its own grant, if waiting, is consumed with it
+
+Supply bumps
+------------
+
+The block takes ``VDD`` and ``VSS`` (0.7 V) on its M9 straps, 1.6 um wide on
+an 8.64 um pitch for each net, which run the height of the core. We assume
+that the chip's core bumps above the block are 10 um squares on a 50 um
+array, centred at (25 + 50i, 25 + 50j) um from the block's origin, which
+gives 20 sites over the die, all inside the core. ``VDD`` takes the sites
+where i + j is even, including the one at (25, 25) um, and ``VSS`` the
+others, so each rail has 10 bumps spread evenly over the block. The array is
+the one that the grid was sized against (OpenROAD's bump model starts half a
+pitch from the origin), and the checkerboard is the usual flip-chip
+assignment, which spreads both rails evenly. The straps are closer than a
+bump is wide, so every site lands on straps of both nets and the chip may
+swap the assignment. Sign-off judges the static drop fed at these bumps
+(limit 3% per rail); a different bump map needs its own analysis at the
+chip.

@@ -543,10 +543,20 @@ way to a leaf adds to the insertion delay.
   sharp clock edge, and its place keeps both the trunk's added wire and the
   buffer's own wire short. The cfg leaves then land about 50 ps after the
   mean dsp leaf (48 ps in run 013), inside the cfg insertion target.
-- Port budgets count from the mean arrival at the registers on port paths.
-  A port register more than 15 ps from that mean, with those of its leaf,
-  gets a leaf buffer of its own at their centre, tapped on the ungated tree
-  net that brings them to the mean.
+- Port budgets count from the register nearest the mean arrival over all
+  of the clock's registers. At FF the 5% derates put about 25 ps between
+  that reference's early edge and a capture register's late one, more than
+  the West input paths take from pin to register. The leaves that clock
+  mostly West capture registers therefore hang on a branch buffer of their
+  own, placed beside the driver of its tap net, with the tap chosen to put
+  those registers 20 ps (SS) ahead of the dsp mean. The other port
+  registers stay within 15 ps of their own mean, as before: one more than
+  15 ps from it, with those of its leaf, gets a leaf buffer of its own.
+- The dsp spare flops of the clusters are left out of the tree builder and
+  join the built tree on the nearest leaf of the free-running dsp tree
+  within 20 um, or else on the nearest dsp leaf, which may lie behind a
+  clock gate. As sinks of the builder they formed leaves of their own in the
+  channels and along the edges, up to 45 ps behind the mean.
 - Tree buffers that legalization pushed off the macro row, far from the
   leaves they drive, are moved back to the middle of their loads.
 - A leaf of the ungated dsp tree whose registers trail the domain's mean by
@@ -558,6 +568,13 @@ way to a leaf adds to the insertion delay.
   registers, about 40 ps at FF. That covers most of the macro's 50 ps hold on
   its 138 inputs without hold buffers and gives the read networks the same
   time back.
+
+In ``shift`` the cfg mux takes ``scan_clk`` from the port, without the
+divider's path, so the cfg leaves would come out ahead of the scan
+reference register and every AXI4-Lite output would need hold buffers
+against it. Clock buffers on the mux's scan input, added at the shift hold
+repair until the AXI4-Lite registers lead the reference by at most 10 ps at
+FF, bring them level. They are on no functional clock path.
 
 Clock gates (``cfo_clock_gate``, the kit's ICG) stop the coarse estimator,
 each loop engine and the derotator while they have no burst. Their test

@@ -500,6 +500,16 @@ if {$count == 0} {
 set west_x [expr {$x / $count}]
 set west_y [expr {$y / $count}]
 
+# A repeater halfway to the leaves splits the long wire, whose delay does not shrink at FF as the cells'
+# delays do.
+set west_repeater [odb::dbInst_create $block [$db findMaster $clock_root_buffer] west_branch_repeater]
+set west_repeater_net [odb::dbNet_create $block west_branch_repeat]
+$west_repeater_net setSigType CLOCK
+[$west_branch findITerm Y] disconnect
+[$west_branch findITerm Y] connect $west_repeater_net
+[$west_repeater findITerm A] connect $west_repeater_net
+[$west_repeater findITerm Y] connect $west_branch_net
+
 # The branch buffer sits beside the driver of its tap net and drives the long wire to the leaves itself,
 # so that the tap net, often the trunk, grows by a short stub only.
 set candidates [tap_candidates $trunk]
@@ -514,6 +524,8 @@ for {set round 0} {$round < 4} {incr round} {
     $west_input connect [lindex $best 0]
     $west_branch setLocation [lindex $best 2] [lindex $best 3]
     $west_branch setPlacementStatus PLACED
+    $west_repeater setLocation [expr {([lindex $best 2] + $west_x) / 2}] [expr {([lindex $best 3] + $west_y) / 2}]
+    $west_repeater setPlacementStatus PLACED
     detailed_placement
     estimate_parasitics -placement
     set west_arrival [mean_arrival $west_pins]
@@ -528,7 +540,9 @@ for {set round 0} {$round < 4} {incr round} {
 }
 $west_input disconnect
 $west_input connect $best_net
-$west_branch setLocation {*}[[[$best_net getFirstOutput] getInst] getLocation]
+lassign [[[$best_net getFirstOutput] getInst] getLocation] tap_x tap_y
+$west_branch setLocation $tap_x $tap_y
+$west_repeater setLocation [expr {($tap_x + $west_x) / 2}] [expr {($tap_y + $west_y) / 2}]
 detailed_placement
 estimate_parasitics -placement
 set dsp_arrival [mean_arrival $dsp_pins]
