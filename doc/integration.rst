@@ -644,7 +644,8 @@ uses one threads it into a chain of its domain in metal. The cfg and mac
 spare flops are sinks of their trees. The dsp spare flops of the clusters
 join the built tree on the nearest free-running leaf within 20 um, or else
 on the nearest dsp leaf, which can lie behind a clock gate: a fix that uses
-one of those must take the gate's enable into account.
+one of those must take the gate's enable into account. The clock-tree stage
+lists each one's leaf and whether it runs free (``reports/spare_clocks.txt``).
 
 Each bit of the metal revision (``ID`` [7:0], Masbate-CFO interface,
 Registers) has a tie-high and a tie-low cell side by side, fixed at

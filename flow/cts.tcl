@@ -248,6 +248,7 @@ dict for {name pins} $leaves {
     lappend spare_leaves [list $net $x $y [dict exists $ungated $name]]
 }
 set spare_gated 0
+set spare_clock_lines {}
 foreach flop $spare_cluster_flops {
     lassign [$flop getLocation] x y
     set best ""
@@ -266,13 +267,20 @@ foreach flop $spare_cluster_flops {
             set best_free $net
         }
     }
+    set free 1
     if {$best_free ne "" && $best_free_distance <= $spare_leaf_reach * $units} {
         set best $best_free
     } else {
         incr spare_gated
+        set free 0
     }
     [$flop findITerm CLK] connect $best
+    lappend spare_clock_lines [format "%-28s %-40s %s" [$flop getName] [$best getName] \
+        [expr {$free ? "free-running" : "behind a clock gate"}]]
 }
+set file [open $report_dir/spare_clocks.txt w]
+puts $file [join $spare_clock_lines "\n"]
+close $file
 estimate_parasitics -placement
 set dsp_pins [register_clock_pins dsp_clk]
 set dsp_arrival [mean_arrival $dsp_pins]
