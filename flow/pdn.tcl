@@ -12,9 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD-CELL GRID
 # Sized for a static drop under 3% per rail with 3.5 mW in each SRAM, fed from 10 um bumps on a 50 um
 # pitch: M5 and M6 as in the kit's grid, M7 at 0.544 um on a 6.48 um pitch, and M8 and M9 at 1.6 um on
-# an 8.64 um pitch, closer than a bump is wide, so that every bump lands on straps of both nets. At the
-# first placement (run 004) this gave 1.8% on VDD and 1.7% on VSS, against 2.3% and 3.0% with M7, M8 and M9 at 12.96 um.
-# The block's supply pins are the M9 straps.
+# an 8.64 um pitch, closer than a bump is wide, so that every bump lands on straps of both nets. Fed at
+# the bumps of the interface note, run 022's final database drops 1.43% on VDD and 1.70% on VSS at
+# sign-off. The block's supply pins are the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

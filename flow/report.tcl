@@ -72,7 +72,8 @@ report_cell_usage -verbose -file $report_dir/cell_usage.txt
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
 
 # IR DROP
-# Each SRAM draws 3.5 mW on top of the cells, and the supply comes in through bumps on a 50 um pitch.
+# Each SRAM draws 3.5 mW on top of the cells. OpenROAD feeds a net at its block pins where it has any
+# and then ignores the bump settings, so with the M9 supply pins this drop is fed at every M9 strap.
 # The kit gives M8 and M9 no resistance, so they take the extraction rules' values. Power needs
 # up-to-date timing at its corner, or OpenSTA reports infinite switching power.
 set_layer_rc -layer M8 -resistance 8.4e-3
