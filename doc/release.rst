@@ -402,3 +402,33 @@ of setup at ``func`` SS (Closure runs, Run 022). The Liberty views and
 candidate, not a release: its unbroken build and ``--release`` run are not
 made.
 
+
+Release 1.2 in progress
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 makes the layout ready for a fix in metal alone and closes the
+open items of 1.1 that bear on the hand-off. Main holds its flow, and no
+release build of it is made yet:
+
+- Spare cells: 79 clusters on a 24 um grid and 12 more spare flops on
+  cfg_clk and mac_clk, 1.07% of the cell area (Masbate-CFO integration,
+  Spare cells).
+- Metal revision: ``ID`` [7:0] from tie-cell pairs, 0x01 (Masbate-CFO
+  specification, Metal revision).
+- Metal-only ECO: a rehearsal in ``eco/`` that routes only the changed nets
+  with every other wire held, signed off as the ``eco`` variant with
+  ``frozen`` judged. It passed on a test base made from run 022's database,
+  not yet on a base with the real spares.
+- Ports hold class: the West capture registers on a branch of their own
+  ahead of the dsp mean, and in ``shift`` the cfg leaves levelled with the
+  scan reference (Masbate-CFO specification, Clock trees). At the repair
+  stage of a trial on run 023's tree the ports class fell from 510 to 273
+  cells and the ``func`` hold cells from 928 to 721; the final figures wait
+  for the candidate build.
+- Drop at the bumps: sign-off is fed at the bump plan of the interface note
+  (run 022's database: 1.43% and 1.70%), and the strap-fed figure is kept
+  beside it.
+
+The views and ``runs/signoff.csv`` on main are still run 022's, so
+``rebuilt`` and ``record`` fail on a build of main until the candidate's are
+recorded and committed.

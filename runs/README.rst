@@ -244,6 +244,16 @@ hold over both modes and all corners).
      - 0
      - 14,303
      - 112,632
+   * - 023
+     - main's release 1.2 flow (spares, revision cells, West branch), empty build folder
+     - detailed route, stopped; a repair-stage trial of the West repeater
+     - -22.4 (global route)
+     - not measured
+     - +5.0 (func, FF, placement parasitics)
+     - not measured
+     - not reached
+     - 14,370 (after repair)
+     - not reached
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 022, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 022, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 023, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 022, recorded with ``signoff run --record``.

@@ -28,24 +28,40 @@ against 9,555 (4.68%), 113,192 placed cells against 120,784, and 95.8 mW
 against 96.7 mW at TT on the workload run. Release 1.0.1 (commit 01e0502,
 run 018) is the release before it.
 
-**Main: release 1.1 with the scan chains ordered by clock leaf, a candidate
-not yet signed off as a release.** After the clock tree is built, the flow
-takes each chain's flops again leaf by leaf, so that a hop between leaves
-seldom captures later than it launches (Masbate-CFO specification, Modes).
-Run 022 built it to the views from an empty build folder, on a checkout
-that held this commit's flow as uncommitted changes, and `signoff run --record`
-on its final database, with that run's views in place, gave
-`SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record`;
-the project checks passed 15 of 15. The views and `runs/signoff.csv` on
-main are that run's. Against release 1.1 it has 1,400 hold cells (0.71%)
-instead of 1,974 (1.00%), 112,632 placed cells instead of 113,192, and
-+29.1 ps of setup at `func` SS instead of +18.4 ps. The unbroken build of
-the candidate commit and its `--release` run are not made (Closure runs,
-Run 022).
+**Main: release 1.2 in progress, not signed off.** Main carries release
+1.1's chain order by clock leaf (run 022) and the flow of release 1.2
+(Masbate-CFO release 1.0, Release 1.2 in progress): spare-cell clusters, a
+metal revision in `ID` [7:0] from tie-cell pairs, a metal-only ECO
+rehearsal in `eco/` with its own sign-off variant, the West capture
+registers on a clock branch of their own against the port budgets' hold
+side, and the drop judged at the chip's bumps. CI passes on it. No build of
+main has reached the views: run 023 was stopped in detailed routing for a
+change to the West branch, and the next run is the candidate. The views and
+`runs/signoff.csv` on main are still run 022's, so `rebuilt` and `record`
+fail on a build of main until the candidate's are recorded.
+
+Figures of main so far, each with its run:
+
+- Spares: 79 clusters and 170 spare flops, 1.07% of the cell area, no
+  standard-cell point farther than 16.95 um from a cluster (run 023, stitch
+  stage).
+- Hold cells at the repair before routing: 1,030 in run 023 (ports 510)
+  against 1,295 in run 022 (ports 654); with the West repeater now on main,
+  721 in the `func` sessions (ports 273), a trial on run 023's tree
+  (Closure runs, Run 023).
+- Static drop fed at the bumps of the interface note: 1.43% on `VDD` and
+  1.70% on `VSS`, judged on run 022's final database; 0.29% and 0.39% fed
+  at every M9 strap.
+- Metal-only ECO: the rehearsal routed 9 changed nets alone, with every
+  other net, the placement and the supply identical to the base, in 12.5
+  minutes, and its sign-off variant passed 29 checks with `frozen` judged
+  (`record` open for want of a row), on a test base made from run 022's
+  database with six spare clusters added. It has not run on a base with the
+  real spares.
 
 ## Targets
 
-| target | limit | release 1.0.1, run 018 | release 1.1, run 021 | main, run 022 | source |
+| target | limit | release 1.0.1, run 018 | release 1.1, run 021 | chain order, run 022 | source |
 |---|---|---|---|---|---|
 | throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | 1.0 | 1.0 | sign-off bench, workload run |
 | first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | 2H + 56 | 2H + 56 | sign-off bench, all runs |
@@ -60,7 +76,7 @@ Run 022).
 | insertion delay | 350 ps, 420 ps for cfg_clk | dsp 323.8, cfg 364.8, mac 106.2 ps | dsp 323.3, cfg 354.4, mac 105.4 ps | dsp 321.3, cfg 358.4, mac 104.5 ps | `flow/measure_targets.tcl` |
 | port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | met | met | sign-off `clocks` |
 | SLVT share of cells | at most 25% | 1.62% | 1.63% | 1.73% | `flow/measure_targets.tcl` |
-| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap | 0.39% fed at every M9 strap | 0.39% fed at every M9 strap | sign-off `ir` |
+| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap | 0.39% fed at every M9 strap | 0.39% fed at every M9 strap; fed at the bumps, VDD 1.43%, VSS 1.70% | sign-off `ir` |
 | power, TT, workload run | none in the specification; release 1.1 aims below release 1.0 | 96.7 mW | 95.8 mW | 95.7 mW | sign-off `power` |
 | slew | Liberty's 320 ps | met | met | met | sign-off `electrical` |
 | outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | same | same | sign-off `goals` |
@@ -77,31 +93,36 @@ Run 022).
 
 ## Open items
 
-- Release 1.1's largest hold-cell class is the scan-chain hops (682 cells,
-  0.35% of the cell area): its chains, stitched by location before the
-  clock tree exists, change clock leaf 4,131 times. Main orders each chain
-  by clock leaf after the tree (run 022: 69 chain-hop hold cells, 1,400 in
-  all), but is not yet built and signed off as a release (Closure runs,
-  Run 022).
-- The ports class, 660 hold cells in run 022 and now the largest, comes
-  from the repair before routing against the port budgets: 509 of its cells
-  sit on the West stream's `s_axis_tdata` inputs, 47 on other inputs
-  and 110 on AXI4-Lite outputs (a count per port made on run 022
-  outside the committed checks). No change aims at it yet.
-- The ECO route is a detailed route of the whole block within the kept
-  guides, with only the changed nets routed globally. A detailed route of
-  the changed nets alone, with the other wires kept, ends with 2.3 million
-  violations and signal 11 (Closure runs, ECO route trials); it stays
-  selectable as `ECO_ROUTE=changed`, and the release 1.0 route as
-  `ECO_ROUTE=full`.
+- Release 1.2 is not built: the candidate run to the views, its
+  `signoff run --record`, the unbroken `make signoff` of the commit that
+  holds its views, its `--release` run and the ECO rehearsal's sign-off on
+  that base are all still to run. `rebuilt` and `record` fail on main until
+  then.
+- Ports hold class: at the repair stage of the West repeater trial it held
+  273 cells, above the 220 aimed at, with 401 in "other" from the West
+  registers' hops into the coarse estimator; the final classes and the port
+  registers' offsets at SS and FF against sign-off's 47.1 ps wait for the
+  candidate.
+- The dsp spare flops hang on the nearest free-running leaf within 20 um,
+  else on the nearest dsp leaf: 79 of the 158 sat behind a clock gate in
+  run 023 (`reports/spare_clocks.txt`).
+- Setup at TT and FF fell in run 022 on one West input, `s_axis_tuser[3]`,
+  whose 145 um port net the global router moved from M3 and M4 to M2 and M3
+  (about 30 ps at every corner); the capture clock did not move. Its input
+  buffer sits about 145 um from the port. Left as it is.
+- The clock slew at the divider (45.4 ps in run 022, limit 60 ps) rose from
+  release 1.0.1's 27.4 ps because the divider's 66 um clock net, a leaf, is
+  now routed on M2 and M3; release 1.0.1's ECO route had moved every clock
+  leaf to M4 and M5. Left as it is.
+- The ECO route of the base flow is a detailed route of the whole block
+  within the kept guides (Closure runs, ECO route trials); the metal-only
+  method of `eco/` is not used there.
 - Timing models: a top over them reads the AXI4-Lite outputs about 40 ps
   worse at SS than the block, since it cannot remove the pessimism on the
   divider's path shared with `cfg_clk_out`. The reset pins and `scan_in`
   keep the writer's arcs (Masbate-CFO release 1.0, Release 1.0.1).
 - The cfg leaves land about 50 ps after the mean dsp leaf; the reason to
   keep them there is in the closure runs.
-- The sign-off drop is fed at every M9 strap and shows only the grid below
-  M9; feed points at the real bumps are not configured.
 - Size: the requirements' estimate was 50,000 placed cells; two engines, the
   smallest legal count, place about 113,000 (specification, Cell budget).
 
@@ -148,11 +169,16 @@ run signoff/masbate_cfo.toml` and the project checks (`tests/project_checks.sh`:
 scan shift simulation and four-state reset simulation on the final netlist,
 the target measurement, the routed slew of the scan_en tree and of every net
 above 64 loads, the hold cells by class, and each check's failure on a bad
-input). It then builds the metal-only ECO rehearsal (`make eco-rehearsal`, into
-`build/masbate_cfo_eco/`) and signs it off as the `eco` variant (`signoff run
-signoff/masbate_cfo.toml -D variant=eco`) into `build/signoff/masbate_cfo_eco/`.
-It takes about 115 minutes on 8 threads on an idle machine (run 016); runs 018, 020
-and 021 took 5 h 07 min, 4 h 03 min and 4 h 14 min beside other runs. It runs outside CI.
+input). Beside the project checks it judges the drop fed at every M9 supply
+pin (`signoff run signoff/masbate_cfo.toml -D feed=straps --only ir`, into
+`build/signoff/masbate_cfo_straps/`), the figure of the earlier releases; the
+main run feeds it at the bumps, whose feed points `make bumps` writes into
+`signoff/masbate_cfo_bumps.toml` from the final database. It then builds the
+metal-only ECO rehearsal (`make eco-rehearsal`, into `build/masbate_cfo_eco/`)
+and signs it off as the `eco` variant (`signoff run signoff/masbate_cfo.toml
+-D variant=eco`) into `build/signoff/masbate_cfo_eco/`. Runs 018, 020 and 021
+took 5 h 07 min, 4 h 03 min and 4 h 14 min beside other runs without the
+strap-fed drop and the ECO, which add about 1 h 30 min. It runs outside CI.
 
 The stages are make targets that rerun when the content of their inputs
 changes: `synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `repair`,
