@@ -612,7 +612,7 @@ Spare cells
 
 Clusters of spare cells lie on a 24 um grid over the standard-cell area, in
 the channels between the SRAMs too, so that no point of it is farther than
-20 um from a cluster (16.95 um at most in run 023's stitch stage). Grid
+20 um from a cluster (16.98 um at most in run 023's stitch stage). Grid
 points deep inside an SRAM are dropped, which leaves 79 clusters. Every
 spare instance and net is named ``spare_*``. The stitch stage writes the
 list and a picture of the map (``reports/spares.txt`` and

@@ -43,7 +43,7 @@ fail on a build of main until the candidate's are recorded.
 Figures of main so far, each with its run:
 
 - Spares: 79 clusters and 170 spare flops, 1.07% of the cell area, no
-  standard-cell point farther than 16.95 um from a cluster (run 023, stitch
+  standard-cell point farther than 16.98 um from a cluster (run 023, stitch
   stage).
 - Hold cells at the repair before routing: 1,030 in run 023 (ports 510)
   against 1,295 in run 022 (ports 654); with the West repeater now on main,
