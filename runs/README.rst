@@ -254,6 +254,16 @@ hold over both modes and all corners).
      - not reached
      - 14,370 (after repair)
      - not reached
+   * - 024
+     - main's release 1.2 flow with the West repeater, from run 023's stitched database
+     - global route and its hold repairs; the later stages were still running when this row was written
+     - -22.2 (global route)
+     - not measured
+     - +5.0 (func, FF, global-route parasitics)
+     - not measured
+     - not reached
+     - not measured
+     - not reached
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 023, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 022, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 024, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 022, recorded with ``signoff run --record``.

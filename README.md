@@ -36,7 +36,8 @@ rehearsal in `eco/` with its own sign-off variant, the West capture
 registers on a clock branch of their own against the port budgets' hold
 side, and the drop judged at the chip's bumps. CI passes on it. No build of
 main has reached the views: run 023 was stopped in detailed routing for a
-change to the West branch, and the next run is the candidate. The views and
+change to the West branch, and run 024, the candidate, had passed its
+global route when this was written. The views and
 `runs/signoff.csv` on main are still run 022's, so `rebuilt` and `record`
 fail on a build of main until the candidate's are recorded.
 
@@ -47,8 +48,9 @@ Figures of main so far, each with its run:
   stage).
 - Hold cells at the repair before routing: 1,030 in run 023 (ports 510)
   against 1,295 in run 022 (ports 654); with the West repeater now on main,
-  721 in the `func` sessions (ports 273), a trial on run 023's tree
-  (Closure runs, Run 023).
+  822 (run 024), of which the `func` sessions' 721 hold 273 in the ports
+  class (a trial on run 023's tree), and 56 more at the global route
+  (Closure runs, Runs 023 and 024).
 - Static drop fed at the bumps of the interface note: 1.43% on `VDD` and
   1.70% on `VSS`, judged on run 022's final database; 0.29% and 0.39% fed
   at every M9 strap.
