@@ -468,8 +468,9 @@ specification, Resets). Power-on asserts all three together.
        flushes the grant FIFO, while the registers keep their values
      - 12 mac_clk cycles (30.72 ns)
    * - ``cfg_rst_n``
-     - registers to their defaults, while bursts in flight finish with
-       their own settings
+     - registers to their defaults, while counters, results and the
+       snapshot are kept and bursts in flight finish with their own
+       settings
      - 12 cfg_clk cycles (22.59 ns)
    * - ``mac_rst_n``
      - flushes the grant FIFO on both sides

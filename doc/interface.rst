@@ -266,8 +266,9 @@ Registers
 ---------
 
 All registers are 32 bits in the cfg_clk domain. Bits not named read 0 and
-ignore writes. An address outside the map answers SLVERR; a write there has
-no effect and a read returns 0.
+ignore writes. A write to a read-only register changes nothing and answers
+OKAY (a write to a counter clears it). An address outside the map answers
+SLVERR; a write there has no effect and a read returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +310,9 @@ no effect and a read returns 0.
      - ``DROP_SPACING``
      - RO, write clears
      - 0
-     - [15:0] bursts that started less than ``H + 32`` after the previous
-       or before its last word
+     - [15:0] bursts that started less than ``H + 32`` cycles, with the
+       previous accepted burst's ``H``, after that burst's start or before
+       its last word
    * - 0x18
      - ``DROP_SHORT``
      - RO, write clears
@@ -325,7 +327,8 @@ no effect and a read returns 0.
      - ``GRANT_DISCARD``
      - RO, write clears
      - 0
-     - [15:0] grants removed unused
+     - [15:0] grants removed unused by the matching or as stale (a reset's
+       flush is not counted)
    * - 0x24
      - ``MISSING_WORDS``
      - RO, write clears
@@ -382,7 +385,8 @@ no effect and a read returns 0.
 The counters are 16-bit and stop at 0xFFFF. The counters, ``STATUS`` bits 1,
 2, 8 and 25:16, and the result registers are dsp-side status: while the dsp
 domain is in reset they read their reset values (``STATUS`` then reads
-``dsp_reset`` = 1, ``idle`` = 0, active enable 0 and active ``H`` 0).
+``dsp_reset`` = 1, ``change_pending`` = 1, ``idle`` = 0, active enable 0 and
+active ``H`` 0).
 
 ``ID`` [7:0] is the metal revision, 0x01 in this release. Each of its bits is
 driven by one cell of a tie-high and tie-low pair that stand side by side and
@@ -394,8 +398,9 @@ Results
 
 Every accepted burst leaves one result at ``2H + 45``, which replaces the
 current one. The sequence number counts results since the last dsp reset, the
-first being 1. A read of ``RESULT_INFO`` copies the whole current result into
-a snapshot and clears ``fresh``. ``RESULT_GRANT_LO`` to ``RESULT_ERROR``
+first being 1, and wraps from 0xFFFF to 0. A read of ``RESULT_INFO`` returns
+``fresh`` as it was before the read, copies the whole current result into a
+snapshot and clears ``fresh``. ``RESULT_GRANT_LO`` to ``RESULT_ERROR``
 return the snapshot, so software reads ``RESULT_INFO`` first and then the
 others, and always gets one burst's fields together. ``fresh`` is set when a
 result arrives. A result that arrives while ``fresh`` is still set replaces
@@ -405,21 +410,25 @@ AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
 - A write is taken when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high
-  and no write response is waiting: ``s_axil_awready`` and ``s_axil_wready``
-  rise together for one cycle, and ``s_axil_bvalid`` follows in the next
-  cycle and stays until ``s_axil_bready``.
-- A read is taken when ``s_axil_arvalid`` is high and no read data is waiting:
-  ``s_axil_arready`` is high for one cycle, and ``s_axil_rvalid`` follows in
-  the next cycle and stays until ``s_axil_rready``.
+  and no write response is waiting (``s_axil_bvalid`` low):
+  ``s_axil_awready`` and ``s_axil_wready`` rise together for one cycle, and
+  ``s_axil_bvalid`` follows in the next cycle and stays until
+  ``s_axil_bready``.
+- A read is taken when ``s_axil_arvalid`` is high and no read data is waiting
+  (``s_axil_rvalid`` low): ``s_axil_arready`` is high for one cycle, and
+  ``s_axil_rvalid`` follows in the next cycle and stays until
+  ``s_axil_rready``.
 - Byte strobes apply to RW registers byte by byte. For ``HEAD`` the strobed
   bytes are merged with the current value before it is made legal. A write to
-  a counter clears it if any strobe is set. A write with no strobe set changes
-  nothing and answers OKAY.
+  a counter clears it if any strobe is set. A write with no strobe set to an
+  address in the map changes nothing and answers OKAY.
 - From the third rising edge of ``cfg_clk_out`` after ``cfg_rst_n`` falls
   until the cfg logic leaves reset, all ready and valid outputs are low and a
   transfer in progress is abandoned. During the power-on reset they are
   undefined, because cfg_clk has no defined edge before the joint release.
-  They are low from the edges given in Reset sequence.
+  They are low from the edges given in Reset sequence. A ``RESULT_INFO`` read
+  whose address was taken has taken its snapshot, even when the reset
+  abandons its data.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -444,19 +453,28 @@ Requests that meet
        tells which
    * - write to ``CTRL``, ``HEAD`` or ``GAIN_i`` while a change is waiting
      - the last written values are taken at idle; nothing queues
-   * - write to ``GAIN_i`` during a burst
+   * - write to ``GAIN_i`` taken after edge ``t_s + 1`` of a burst (``t_s``
+       takes its marked word)
      - takes effect at the next burst start
-   * - grant arriving in the cycle its burst starts
-     - the burst is dropped (``DROP_NO_GRANT``) and the grant later removed
-       as stale (``GRANT_DISCARD``)
+   * - write to ``CTRL`` or ``HEAD`` taken in the cycle of a marked word
+     - rule 1 of that word (Masbate-CFO specification, Drop rules) uses the
+       written value; a write one cycle later does not count for it
+   * - read of a counter issued before its clear's write response
+     - the value before or after the clear
+   * - grant pushed at a mac_clk edge less than three dsp edges before its
+       burst's marked word
+     - seen or not as given in Masbate-CFO specification, Grant matching;
+       if not seen, the burst is dropped (``DROP_NO_GRANT``) and the grant
+       later removed as stale (``GRANT_DISCARD``)
    * - marked burst with no grant waiting
      - dropped (``DROP_NO_GRANT``); waiting later grants are kept
    * - marked burst whose own grant sits behind grants of earlier numbers
      - the earlier grants are removed (``GRANT_DISCARD``) and the burst takes
        its own
    * - marked word while an accepted burst is being captured
-     - dropped (``DROP_SPACING``) and its grant consumed; the word stays
-       data of the running burst
+     - dropped, counted by the first rule that fails (``DROP_SPACING`` when
+       rules 1 to 3 hold), and its grant consumed; the word stays data of
+       the running burst
    * - marked burst dropped for spacing, length or idle
      - its own grant, if waiting, is consumed with it
 

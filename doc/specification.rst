@@ -59,8 +59,8 @@ Burst acceptance
 A marked word is one with ``s_axis_tvalid``, ``s_axis_tready`` and
 ``s_axis_tuser[0]`` high. Its burst number ``b`` is ``s_axis_tuser[4:1]``.
 A marked word that arrives while an accepted burst is still being captured
-starts a burst that is dropped for spacing (rule 4 below). The word itself
-stays data of the running burst.
+starts a burst that is dropped by the first rule below that fails, rule 4
+when rules 1 to 3 hold. The word itself stays data of the running burst.
 
 Grant matching
 ~~~~~~~~~~~~~~
@@ -84,10 +84,11 @@ burst's number, and counts it in ``GRANT_DISCARD``. That clears a grant that
 arrived after its burst had already been dropped. After a dsp reset there is no
 last burst number, and no grant is removed until the first marked word.
 
-A grant that reaches the FIFO in the same mac cycle as its burst's marked word
-reaches the West port is normally not yet visible to the dsp side (two
-synchronizer stages). The burst is then dropped for want of a grant, and the
-grant is removed later as stale.
+A marked word taken on the first dsp edge after a grant's mac_clk edge never
+sees that grant, one taken on the third or later always does, and one on the
+second does unless the synchronizer takes the pointer an edge late. A burst
+that does not see its grant is dropped for want of a grant, and the grant is
+removed later as stale.
 
 Drop rules
 ~~~~~~~~~~
@@ -99,8 +100,9 @@ order. The first rule that fails names the counter:
    (``DROP_IDLE``).
 2. Its own grant was found (``DROP_NO_GRANT``).
 3. The grant's length is at least ``H`` (``DROP_SHORT``).
-4. The burst starts at least ``H + 32`` cycles after the previous accepted
-   burst's start, and after that burst's last word (``DROP_SPACING``).
+4. The burst starts at least ``H + 32`` cycles, with the ``H`` of the
+   previous accepted burst, after that burst's start, and after that burst's
+   last word (``DROP_SPACING``).
 
 Grant matching is done for every marked word, so a dropped burst still
 consumes its own grant. A dropped burst writes nothing, gives no result and
@@ -210,9 +212,12 @@ differs from the registers, ``STATUS.change_pending`` is set, and marked
 bursts are dropped (``DROP_IDLE``). A change with bursts in flight would move
 the fixed offsets above, so it must wait. A cfg reset alone returns the
 registers to their defaults, which reach the working copy the same way.
+After a dsp reset the copy holds the registers from the first cycle that
+``s_axis_tready`` is high.
 
-The gains of engine ``i`` are taken from ``GAIN_i`` at the burst start and
-hold for that burst.
+The gains of engine ``i`` are taken from ``GAIN_i`` as it stands one dsp
+cycle after the burst start, so a write taken by edge ``t_s + 1`` applies to
+that burst, and they hold for that burst.
 
 Arithmetic
 ----------
@@ -608,8 +613,9 @@ kept off the scan chains.
      - 12 mac_clk cycles (30.72 ns)
    * - ``cfg_rst_n``
      - registers to their defaults (block disabled, ``H = 128``, default
-       gains); bursts in flight finish with their own settings, and the dsp
-       side takes the defaults once idle; the register port accepts nothing
+       gains); counters, results and the snapshot are kept; bursts in flight
+       finish with their own settings, and the dsp side takes the defaults
+       once idle; the register port accepts nothing
      - 12 cfg_clk cycles (22.59 ns)
    * - ``mac_rst_n``
      - flushes the grant FIFO on both sides; ``mac_grant_ready`` low until
@@ -637,6 +643,10 @@ later than the 6th cfg edge after ``cfg_rst_n`` rises, and
 ``mac_grant_ready`` no earlier than the 4th and no later than the 8th mac
 edge after the later of ``mac_rst_n`` and ``dsp_rst_n`` rises. A transfer presented in the first cycle that a ready is
 high is taken.
+
+On assertion, ``s_axis_tready`` is low from the 2nd dsp edge after
+``dsp_rst_n`` falls and ``m_axis_tvalid`` from the 3rd, so one East word can
+still leave in the first cycle in which ``s_axis_tready`` is low.
 
 Modes
 -----
