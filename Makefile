@@ -269,8 +269,8 @@ $(BUILD_DIR)/global.odb: $(BUILD_DIR)/place.stamp
 	GLOBAL_ONLY=1 $(OPENROAD) -log $(LOG_DIR)/global.log flow/place.tcl
 
 ci-place: $(BUILD_DIR)/global.odb
-	CHECK_DB=$(BUILD_DIR)/pdn.odb CHECK_REPORT=$(BUILD_DIR)/reports/check_floorplan_pdn.txt \
-		$(OPENROAD) -log $(LOG_DIR)/check_floorplan_pdn.log flow/check_floorplan.tcl
+	CHECK_DB=$(BUILD_DIR)/global.odb CHECK_REPORT=$(BUILD_DIR)/reports/check_floorplan_global.txt \
+		$(OPENROAD) -log $(LOG_DIR)/check_floorplan_global.log flow/check_floorplan.tcl
 	MODE=func $(OPENROAD) -log $(LOG_DIR)/ci_func.log flow/ci_checks.tcl
 	MODE=shift $(OPENROAD) -log $(LOG_DIR)/ci_shift.log flow/ci_checks.tcl
 

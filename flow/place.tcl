@@ -28,6 +28,38 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -routability_driven -density $place_density
 global_connect
 
+# KEEP-OUT
+# The placer honours a placement blockage only on average and leaves a few cells over the keep-out's
+# edge, up to 4 um deep. Each is moved out across its nearest edge.
+set keepout_box ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box getDX] == [expr {round($keepout_size * [$block getDbUnitsPerMicron])}] && [$box getDX] == [$box getDY]} {
+        set keepout_box $box
+    }
+}
+if {$keepout_box eq ""} {
+    error "no placement blockage of the keep-out's size"
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] || ![$inst isPlaced] || [$box xMax] <= [$keepout_box xMin] || [$box xMin] >= [$keepout_box xMax] ||
+            [$box yMax] <= [$keepout_box yMin] || [$box yMin] >= [$keepout_box yMax]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set moves [list \
+        [list [expr {[$box xMax] - [$keepout_box xMin]}] [expr {$x - ([$box xMax] - [$keepout_box xMin])}] $y] \
+        [list [expr {[$keepout_box xMax] - [$box xMin]}] [expr {$x + [$keepout_box xMax] - [$box xMin]}] $y] \
+        [list [expr {[$box yMax] - [$keepout_box yMin]}] $x [expr {$y - ([$box yMax] - [$keepout_box yMin])}]] \
+        [list [expr {[$keepout_box yMax] - [$box yMin]}] $x [expr {$y + [$keepout_box yMax] - [$box yMin]}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    $inst setLocation $x $y
+    incr moved
+}
+puts "moved $moved cells out of the keep-out"
+
 # CI stops here, with a database for its checks.
 if {[info exists ::env(GLOBAL_ONLY)]} {
     write_db $build_dir/global.odb
