@@ -76,7 +76,13 @@ set_max_delay 941.176 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_
 set_false_path -hold -from [get_clocks mac_clk] -to [get_pins u_grant_fifo.u_write_sync.channel*.u_first/D]
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_pins u_grant_fifo.u_read_sync.channel*.u_first/D]
 
-# The grant entries are read only after the synchronized write pointer shows them, two dsp cycles after
-# they settle, so the entry paths into the dsp side are bounded to one dsp cycle and keep no hold check.
+# The capture unit registers the classes of all four grant entries on every dsp edge and uses a class
+# only with the waiting count that the write pointer's second synchronizer stage loads at the same edge.
+# An entry therefore has one dsp period from the edge at which the first stage takes the pointer of its
+# write, and the grant's own words are read a cycle later. The bound ignores clock latency, so the
+# target measurement holds its slack at the class registers above the mac leaf skew from the write
+# pointer to the entries plus the dsp leaf skew from the first stage to the class registers
+# (entry_margin). A class taken while its entry changes is masked by the waiting count, so there is no
+# hold check.
 set_max_delay 941.176 -ignore_clock_latency -from [get_cells u_grant_fifo.entries*] -to [get_clocks dsp_clk]
 set_false_path -hold -from [get_cells u_grant_fifo.entries*] -to [get_clocks dsp_clk]

@@ -206,7 +206,7 @@ if {$cell_count == 0} {
 set insertion_limits {dsp_clk 350 cfg_clk 420 mac_clk 350}
 set skew_limit 80
 set ::clock_tree_built 1
-read_sdc $root_dir/constraints/func.sdc
+read_sdc [expr {[info exists ::env(MEASURE_SDC)] ? $::env(MEASURE_SDC) : "$root_dir/constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
@@ -424,6 +424,45 @@ if {$timing_error eq "" && [catch {
         set offset [expr {[latency $sram $clock] - $sum / $count}]
         figure $name [format %.1f $offset] ps - PASS
     }
+
+    # GRANT ENTRY MARGIN
+    # The entry bound ignores clock latency. Its slack at the class registers must cover the mac skew
+    # from the write pointer to the entries and the dsp skew from the pointer's first stage to the
+    # class registers (functional constraints, grant entries).
+    set groups [dict create \
+        entries {^u_grant_fifo\.entries\[} pointer {^u_grant_fifo\.write_gray\[} \
+        first_stage {^u_grant_fifo\.u_write_sync\.channel\[\d+\]\.u_first/} classes {^u_capture\.slot_}]
+    set spread {}
+    dict for {group pattern} $groups {
+        set values {}
+        foreach pin [array names latencies] {
+            if {[regexp $pattern $pin]} {
+                lappend values $latencies($pin)
+            }
+        }
+        if {![llength $values]} {
+            error "no register with a clock arrival matches $pattern"
+        }
+        dict set spread $group [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    set ends [find_timing_paths -from [get_cells u_grant_fifo.entries*] -to [get_cells u_capture.slot_*] \
+        -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        error "no timed path from the grant entries to the class registers"
+    }
+    set entry_slack [expr {1e12 * [[lindex $ends 0] slack]}]
+    if {$entry_slack > 1e6} {
+        error "the grant entry paths are unconstrained"
+    }
+    set mac_skew [expr {[lindex [dict get $spread entries] 1] - [lindex [dict get $spread pointer] 0]}]
+    set dsp_skew [expr {[lindex [dict get $spread first_stage] 1] - [lindex [dict get $spread classes] 0]}]
+    set entry_margin [expr {$entry_slack - $mac_skew - $dsp_skew}]
+    puts [format "grant entries: bound slack %.1f ps, mac skew %.1f ps, dsp skew %.1f ps" $entry_slack $mac_skew $dsp_skew]
+    if {[dict exists $untimed mac_clk] || [dict exists $untimed dsp_clk]} {
+        unmeasured entry_margin ps >=0 "a clock of the crossing is not built"
+    } else {
+        figure entry_margin [format %.1f $entry_margin] ps >=0 [expr {$entry_margin >= 0 ? "PASS" : "FAIL"}]
+    }
 } message]} {
     set timing_error $message
 }
@@ -436,6 +475,9 @@ if {$timing_error ne ""} {
     }
     if {[lsearch -glob $figures "offset_*"] < 0} {
         unmeasured offset_sram ps - $timing_error
+    }
+    if {[lsearch -glob $figures "entry_margin *"] < 0} {
+        unmeasured entry_margin ps >=0 $timing_error
     }
 }
 

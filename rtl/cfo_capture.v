@@ -53,9 +53,13 @@ module cfo_capture (
   assign s_axis_tready = !rst;
 
   // GRANT CLASSES PER ENTRY
-  // The classes are registered with the capture register. An entry becomes
-  // visible two dsp edges after the mac side wrote it, so its registered
-  // class is always taken from settled data.
+  // The classes of all four entries are registered on every dsp edge, the
+  // entry that the mac side is writing included. A class counts only where
+  // the waiting count includes its entry, and that count comes from the
+  // write pointer's second synchronizer stage, loaded at the same edge. So
+  // an entry's class is taken one dsp edge after the first stage took the
+  // pointer of its write: the entry has one dsp period from that edge, as
+  // the functional constraints bound it.
   reg        last_valid;
   reg  [3:0] last_number;
   reg  [3:0] slot_equal;

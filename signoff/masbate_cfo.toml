@@ -56,7 +56,7 @@ reason = "the grant FIFO's Gray-coded pointers, each bit into a two-flop synchro
 [[crossing]]
 scheme = "other"
 from = ["u_grant_fifo.entries"]
-reason = "FIFO words, read on the dsp side only once the synchronized write pointer shows them; they are flagged valid by the pointer comparison, not selected by a synchronizer, and the bench's grant runs test them"
+reason = "grant FIFO words, not qualified: the capture unit registers the class of every entry on each dsp edge, with no enable, and uses it only with the waiting count that the write pointer's second synchronizer stage loads at the same edge, so an entry has one dsp period from the first stage's capture edge; the functional constraints bound the entry paths to one dsp cycle, and the target measurement (entry_margin) holds that bound's slack at the class registers above the mac and dsp leaf skews that it ignores; a class taken while its entry changes is masked by the waiting count, and the grant's own words are read a cycle later; the bench's grant runs test the crossing"
 
 [[crossing]]
 scheme = "reset"

@@ -39,6 +39,21 @@ targets_catch_spoiled() {
     openroad -no_init -no_splash -threads "$threads" -exit flow/spoil_targets.tcl
 }
 
+# The grant entry bound cut to 10 ps, so its slack no longer covers the clock skews.
+entry_margin_short_bound() {
+  local sdc=$log_dir/func_short_entry.sdc
+  local report=$log_dir/targets_short_entry.txt
+  sed 's/^set_max_delay 941.176 \(-ignore_clock_latency -from \[get_cells u_grant_fifo.entries\*\]\)/set_max_delay 10 \1/' \
+    constraints/func.sdc > "$sdc"
+  grep -q '^set_max_delay 10 -ignore_clock_latency -from \[get_cells u_grant_fifo.entries' "$sdc" \
+    || { echo "no grant entry bound in the constraints"; return 2; }
+  MEASURE_SDC=$sdc MEASURE_REPORT=$report measure_targets
+  local status=$?
+  grep '^entry_margin ' "$report" || { echo "no entry_margin figure"; return 2; }
+  grep -q '^entry_margin .* FAIL$' "$report" || return 0
+  return "$status"
+}
+
 fanout_nets() {
   BUILD_DIR=$build openroad -no_init -no_splash -threads "$threads" -exit flow/check_fanout_nets.tcl
 }
@@ -76,6 +91,7 @@ step four_state_reset_netlist env NETLIST="$build/final.v" bash tests/run_reset_
 step targets measure_targets
 step scan_shift_catches_swap fails bash tests/run_scan_shift.sh --spoil swap "$build/final.v" "$build/reports/scan_chains.txt"
 step targets_catch_spoiled targets_catch_spoiled
+step entry_margin_catches_short_bound fails entry_margin_short_bound
 step fanout_nets fanout_nets
 step fanout_nets_catch_spoiled fails fanout_nets_spoiled
 step hold_classes_catch_missing fails hold_classes_missing
