@@ -7,6 +7,8 @@ set_load 10 [get_ports -filter "direction == output" {mac_grant_* s_axil_* cfg_c
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM has a single typical view, so its own delays carry twice the margin.
+# The SRAM has a single typical view, so its own delays (clock to read data) carry twice the margin.
+# -cell_delay scales only its delay arcs, not its setup and hold checks: every input is judged against
+# the typical 50 ps at every corner, so timing at its pins is an estimate.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]

@@ -19,6 +19,16 @@ read_spef $build_dir/final.spef
 read_sdc $root_dir/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set side [expr {$corner eq "SS" ? "max" : "min"}]
+
+# Late arrival of the rising edge at a clock pin, from the ideal edge, in ps.
+proc clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        error "[get_full_name $pin] has no clock arrival"
+    }
+    set clock [lindex [get_property $pin clocks] 0]
+    return [expr {1e12 * ([$path arrival] - [$clock time [[$path start_path] edge]])}]
+}
 report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} \
     -digits 1 > $report_dir/final_timing_${mode}_$corner.txt
 set summary [open $report_dir/final_summary_${mode}_$corner.txt w]
@@ -26,6 +36,52 @@ foreach side {max min} {
     puts $summary [format "%-5s %-4s %-5s worst slack %7.1f ps   TNS %10.1f ps" $mode $corner \
         [expr {$side eq "max" ? "setup" : "hold"}] [sta::worst_slack -$side] [sta::total_negative_slack -$side]]
 }
+
+# SRAM PINS
+# The macro has a typical view only, with a flat 50 ps setup and hold at every input that no derate
+# scales, so these figures are estimates. The lead is each SRAM's clock arrival over the mean of the
+# registers that launch its inputs.
+set sram_inputs {}
+set sram_outputs {}
+set leads {}
+foreach inst [sorted_macros] {
+    set clock_pin [get_pins [$inst getName]/clk]
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -exact $inputs $clock_pin]
+    lappend sram_inputs {*}$inputs
+    lappend sram_outputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    set sum 0.0
+    set count 0
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {![$start is_top_level_port] && [llength [get_property $start clocks]]} {
+            set sum [expr {$sum + [clock_arrival $start]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "no register launches the inputs of [$inst getName]"
+    }
+    lappend leads [expr {[clock_arrival $clock_pin] - $sum / $count}]
+}
+if {[llength $leads] != 8} {
+    error "found [llength $leads] SRAMs, not 8"
+}
+foreach {side kind} {max setup min hold} {
+    set ends [find_timing_paths -to $sram_inputs -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        error "no $kind path ends at an SRAM input"
+    }
+    puts $summary [format "%-5s %-4s %-5s worst slack %7.1f ps at the SRAM inputs (estimate)" $mode $corner $kind \
+        [expr {1e12 * [[lindex $ends 0] slack]}]]
+}
+set ends [find_timing_paths -from $sram_outputs -path_delay max -group_path_count 1 -endpoint_path_count 1]
+if {[llength $ends]} {
+    puts $summary [format "%-5s %-4s setup worst slack %7.1f ps from the SRAM outputs (estimate)" $mode $corner \
+        [expr {1e12 * [[lindex $ends 0] slack]}]]
+}
+puts $summary [format "%-5s %-4s SRAM clock lead over its input registers %.1f to %.1f ps" $mode $corner \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
 if {$mode ne "func" || $corner ne "SS"} {
     close $summary
     exit
