@@ -247,7 +247,8 @@ synth-modules: $(BUILD_DIR)/synth.stamp
 check-floorplan: $(BUILD_DIR)/placed.odb
 	$(OPENROAD) -log $(LOG_DIR)/check_floorplan.log flow/check_floorplan.tcl
 
-# The check must fail on a placed database with one macro moved and one pin on the wrong side.
+# The check must fail on a placed database with one macro moved, one pin on the wrong side and one
+# cell inside the keep-out.
 check-floorplan-fails: $(BUILD_DIR)/placed.odb
 	$(OPENROAD) -log $(LOG_DIR)/spoil_floorplan.log flow/spoil_floorplan.tcl
 	! CHECK_DB=$(BUILD_DIR)/spoiled.odb CHECK_REPORT=$(BUILD_DIR)/reports/check_floorplan_spoiled.txt \

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# A known-bad copy of the placed database: one macro moved off its place and one West pin on the north edge.
+# A known-bad copy of the placed database: one macro moved off its place, one West pin on the north edge
+# and one standard cell inside the keep-out.
 read_db [expr {[info exists ::env(SPOIL_DB)] ? $::env(SPOIL_DB) : "$build_dir/placed.odb"}]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -20,5 +21,18 @@ $pin setPlacementStatus NONE
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {$x - 12}] [expr {[$die yMax] - 48}] [expr {$x + 12}] [$die yMax]
 $pin setPlacementStatus PLACED
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
+        set cell $inst
+        break
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box getDX] == round($keepout_size * $units)} {
+        $cell setLocation [expr {[$box xMin] + [$box getDX] / 2}] [expr {[$box yMin] + [$box getDY] / 2}]
+    }
+}
 
 write_db $build_dir/spoiled.odb
