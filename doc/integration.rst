@@ -69,10 +69,9 @@ ordered the bits by the logic behind them, so the bits of a bus are not in
 index order along the edge. The LEF abstract gives every pin.
 
 Side pins stay at least 4 um above the SRAM row. The scan pins sit at the
-mouths of the four channels between the SRAM pairs, the inputs on the west
-side of each channel and the outputs on its east side.
+west ends of the mouths of the four channels between the SRAM pairs.
 
-.. list-table:: West edge (run 021)
+.. list-table:: West edge (run 025)
    :header-rows: 1
 
    * - pins
@@ -84,24 +83,24 @@ side of each channel and the outputs on its east side.
      - in
      - 128
      - M4
-     - 90.252 to 109.260
+     - 90.252 to 103.020
    * - ``s_axis_tuser[4:0]``
      - in
      - 5
      - M4
-     - 94.668 to 96.588
+     - 96.780 to 102.444
    * - ``s_axis_tvalid``
      - in
      - 1
      - M4
-     - 102.444
+     - 102.924
    * - ``s_axis_tready``
      - out
      - 1
      - M4
-     - 115.212
+     - 110.508
 
-.. list-table:: East edge (run 021)
+.. list-table:: East edge (run 025)
    :header-rows: 1
 
    * - pins
@@ -113,24 +112,24 @@ side of each channel and the outputs on its east side.
      - out
      - 128
      - M4
-     - 90.252 to 186.828
+     - 90.252 to 187.596
    * - ``m_axis_tuser[24:0]``
      - out
      - 25
      - M4
-     - 106.668 to 123.852
+     - 115.980 to 124.812
    * - ``m_axis_tvalid``
      - out
      - 1
      - M4
-     - 111.564
+     - 108.492
    * - ``m_axis_tlast``
      - out
      - 1
      - M4
-     - 111.660
+     - 113.676
 
-.. list-table:: North edge (run 021)
+.. list-table:: North edge (run 025)
    :header-rows: 1
 
    * - pins
@@ -142,72 +141,76 @@ side of each channel and the outputs on its east side.
      - in
      - 64
      - M5
-     - 67.788 to 99.468
+     - 69.036 to 96.012
    * - ``mac_grant_valid``, ``mac_grant_ready``
      - in, out
      - 2
      - M5
-     - 84.300 to 84.876
+     - 72.684 to 73.452
    * - ``mac_rst_n``, ``dsp_rst_n``, ``cfg_rst_n``
      - in
      - 3
      - M5
-     - 88.812 to 90.348
+     - 89.196 to 89.580
    * - ``mac_clk``, ``dsp_clk``
      - in
      - 2
      - M5
-     - 93.804 to 93.900
+     - 92.268 to 92.364
    * - ``s_axil_rdata[31:0]``
      - out
      - 32
      - M5
-     - 91.596 to 115.500
+     - 93.612 to 125.964
    * - ``s_axil_awaddr[7:2]``, ``s_axil_wstrb[3:0]``,
        ``s_axil_wdata[15:0]``
      - in
      - 26
      - M5
-     - 95.340 to 108.780
+     - 113.004 to 123.084
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bresp[1]``,
        ``s_axil_bvalid``
      - out
      - 4
      - M5
-     - 99.564 to 101.100
+     - 118.764 to 121.644
    * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``
      - in
      - 3
      - M5
-     - 100.236 to 100.716
+     - 120.876 to 121.068
    * - ``s_axil_araddr[7:2]``, ``s_axil_arvalid``, ``s_axil_rready``
      - in
      - 8
      - M5
-     - 111.564 to 112.524
+     - 114.444 to 122.028
    * - ``s_axil_rvalid``, ``s_axil_arready``, ``s_axil_rresp[1]``
      - out
      - 3
      - M5
-     - 113.004 to 114.636
+     - 122.220 to 123.852
    * - ``cfg_clk_out``
      - out
      - 1
      - M5
-     - 114.156
-   * - ``s_axil_bresp[0]``, ``s_axil_rresp[0]`` (always 0),
-       ``s_axil_wdata[31:16]``, ``s_axil_awaddr[1:0]``,
-       ``s_axil_araddr[1:0]`` (not read)
-     - out, in
-     - 22
+     - 123.564
+   * - ``s_axil_bresp[0]``, ``s_axil_rresp[0]`` (always 0)
+     - out
+     - 2
      - M5
-     - 241.068 to 243.564
+     - 13.068 to 13.164
+   * - ``s_axil_wdata[31:16]``, ``s_axil_awaddr[1:0]``,
+       ``s_axil_araddr[1:0]`` (not read)
+     - in
+     - 20
+     - M5
+     - 241.740 to 243.564
 
-The 22 pins in the last row carry no logic inside the block, so the placer
-put them in the north-east corner. The chip can tie the unread inputs to
-either level.
+The 22 pins in the last two rows carry no logic inside the block, so the
+placer put them near the north-west and north-east corners. The chip can tie
+the unread inputs to either level.
 
-.. list-table:: South edge (run 021)
+.. list-table:: South edge (run 025)
    :header-rows: 1
 
    * - pins
@@ -215,61 +218,61 @@ either level.
      - count
      - layer
      - span (um)
-   * - ``scan_in[3:0]``
-     - in
-     - 4
-     - M5
-     - 19.884 to 20.172
    * - ``scan_out[3:0]``
      - out
      - 4
      - M5
-     - 44.076 to 44.364
-   * - ``scan_in[7:4]``
+     - 19.884 to 20.172
+   * - ``scan_in[3:0]``
      - in
      - 4
      - M5
-     - 79.980 to 80.268
-   * - ``scan_en``
-     - in
-     - 1
-     - M5
-     - 89.964
-   * - ``test_mode``
-     - in
-     - 1
-     - M5
-     - 93.804
+     - 20.268 to 20.556
    * - ``scan_out[7:4]``
      - out
      - 4
      - M5
-     - 104.076 to 104.364
-   * - ``scan_clk``
-     - in
-     - 1
-     - M5
-     - 139.980
-   * - ``scan_in[11:8]``
+     - 79.980 to 80.268
+   * - ``scan_in[7:4]``
      - in
      - 4
      - M5
-     - 140.076 to 140.364
+     - 80.364 to 80.652
+   * - ``test_mode``
+     - in
+     - 1
+     - M5
+     - 92.268
+   * - ``scan_en``
+     - in
+     - 1
+     - M5
+     - 99.180
    * - ``scan_out[11:8]``
      - out
      - 4
      - M5
-     - 164.172 to 164.460
-   * - ``scan_in[15:12]``
+     - 139.980 to 140.268
+   * - ``scan_clk``
+     - in
+     - 1
+     - M5
+     - 140.364
+   * - ``scan_in[11:8]``
      - in
      - 4
      - M5
-     - 199.980 to 200.268
+     - 140.460 to 140.748
    * - ``scan_out[15:12]``
      - out
      - 4
      - M5
-     - 224.172 to 224.460
+     - 199.980 to 200.268
+   * - ``scan_in[15:12]``
+     - in
+     - 4
+     - M5
+     - 200.364 to 200.652
 
 Clocks
 ------

@@ -39,8 +39,8 @@ foreach side {max min} {
 
 # SRAM PINS
 # The macro has a typical view only, with a flat 50 ps setup and hold at every input that no derate
-# scales, so these figures are estimates. The lead is each SRAM's clock arrival over the mean of the
-# registers that launch its inputs.
+# scales, so these figures are estimates. The lead is how much earlier each SRAM's clock arrives than
+# the mean of the registers that launch its inputs.
 set sram_inputs {}
 set sram_outputs {}
 set leads {}
@@ -61,7 +61,7 @@ foreach inst [sorted_macros] {
     if {!$count} {
         error "no register launches the inputs of [$inst getName]"
     }
-    lappend leads [expr {[clock_arrival $clock_pin] - $sum / $count}]
+    lappend leads [expr {$sum / $count - [clock_arrival $clock_pin]}]
 }
 if {[llength $leads] != 8} {
     error "found [llength $leads] SRAMs, not 8"
@@ -79,7 +79,7 @@ if {[llength $ends]} {
     puts $summary [format "%-5s %-4s setup worst slack %7.1f ps from the SRAM outputs (estimate)" $mode $corner \
         [expr {1e12 * [[lindex $ends 0] slack]}]]
 }
-puts $summary [format "%-5s %-4s SRAM clock lead over its input registers %.1f to %.1f ps" $mode $corner \
+puts $summary [format "%-5s %-4s SRAM clock ahead of its input registers by %.1f to %.1f ps" $mode $corner \
     [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 if {$mode ne "func" || $corner ne "SS"} {

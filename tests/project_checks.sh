@@ -43,6 +43,7 @@ targets_catch_spoiled() {
 entry_margin_short_bound() {
   local sdc=$log_dir/func_short_entry.sdc
   local report=$log_dir/targets_short_entry.txt
+  cp constraints/common.sdc "$log_dir/"
   sed 's/^set_max_delay 941.176 \(-ignore_clock_latency -from \[get_cells u_grant_fifo.entries\*\]\)/set_max_delay 10 \1/' \
     constraints/func.sdc > "$sdc"
   grep -q '^set_max_delay 10 -ignore_clock_latency -from \[get_cells u_grant_fifo.entries' "$sdc" \
