@@ -13,14 +13,12 @@ Function, ports and registers are given in the Masbate-CFO specification and
 the Masbate-CFO interface.
 
 The figures that depend on a run are marked with it. They come from run
-021, the build of release 1.1 (commit 167f58a): one unbroken ``make
-signoff`` from an empty build folder on a clean checkout, with the locked
-limits beside it. Its LEF and Liberty views are byte-equal to those of run
-019, and its sign-off figures equal run 019's (Closure runs, Runs 019 to
-021). Outline, pins and abstract are those of release 1.0. The Liberty
-views now committed in ``views/`` are those of run 022, the candidate after
-release 1.1 with the scan chains ordered by clock leaf (Masbate-CFO release
-1.0, After release 1.1), whose outline, pins and abstract are unchanged.
+025, the candidate build of main with the flow of commit 5ba2179, whose
+LEF and Liberty views are committed in ``views/`` and on whose database
+sign-off passed (Closure runs, Run 025). Its outline and abstract are those
+of release 1.0, and its pins lie on the same sides in the same regions as
+before, moved within them. Release 1.1 (commit 167f58a, run 021) is the
+last release.
 
 Coordinates are in um in the block's own frame, with the origin at the lower
 left corner of the die as drawn.
@@ -447,7 +445,10 @@ The block was signed off with these drivers, loads and margins:
 - 4 fF on every output, 10 fF on ``mac_grant_ready``, the ``s_axil_*``
   outputs and ``cfg_clk_out``
 - timing derates of 0.95 (early) and 1.05 (late) on all delays, and 0.90 and
-  1.10 on the SRAM's own delays, because the SRAM has only a typical view
+  1.10 on the SRAM's own delays (clock to read data), because the SRAM has
+  only a typical view. No derate scales the SRAM's setup and hold checks, so
+  every SRAM input is judged against the view's flat 50 ps at every corner,
+  and timing at the SRAM pins is an estimate (figures table).
 - clock uncertainty of 28 ps for setup and 10 ps for hold on every clock, in
   both modes
 - setup and hold at SS (0.63 V, 100 C), TT and FF in both modes, with one set
@@ -592,12 +593,12 @@ feeds every M9 strap of its net that it covers, at each crossing with an M8
 strap of that net under it, since current enters the grid below M9 only
 through those via arrays. ``flow/bumps.tcl`` writes these feed points from
 the final database into the sign-off configuration's bump file. Fed so,
-run 022's final database drops 1.43% (10.0 mV) on ``VDD`` and 1.70%
-(11.9 mV) on ``VSS``, worst over SRAM bank 0 in the south-west for ``VSS``
-and beside the SRAM row near x = 200 um for ``VDD``. The same database fed
-at every M9 pin shape, the figure of the earlier releases, drops 0.29% and
-0.39%; ``make signoff`` keeps that figure beside the other (``-D
-feed=straps``). Both are sign-off runs with ``--only ir``.
+run 025's final database drops 1.38% (9.7 mV) on ``VDD`` and 1.69%
+(11.8 mV) on ``VSS``, worst over SRAM bank 0 in the south-west for ``VSS``
+and at a dsp clock buffer beside the SRAM row near x = 24 um for ``VDD``.
+Run 022's database, with the same grid, fed at every M9 pin shape, the
+figure of the earlier releases, dropped 0.29% and 0.39%; ``make signoff``
+keeps that figure beside the other (``-D feed=straps``).
 
 The earlier note of 1.80% and 1.71% with bumps (run 004) was not fed at
 bumps. OpenROAD feeds a net at its block pins wherever it has them and then
@@ -609,14 +610,15 @@ Power is taken at TT on the sign-off bench's workload run in ``func``. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. The SRAM figure is the macro model's own power plus the 3.5 mW per SRAM
 that the sign-off configuration adds, since the model's figure is not a
-measured one.
+measured one. It rests on the typical view alone and is an estimate, and so
+is the SRAMs' share of the drop.
 
 Spare cells
 -----------
 
 Clusters of spare cells lie on a 24 um grid over the standard-cell area, in
 the channels between the SRAMs too, so that no point of it is farther than
-20 um from a cluster (16.98 um at most in run 023's stitch stage). Grid
+20 um from a cluster (16.98 um at most in run 025's stitch stage). Grid
 points deep inside an SRAM are dropped, which leaves 79 clusters. Every
 spare instance and net is named ``spare_*``. The stitch stage writes the
 list and a picture of the map (``reports/spares.txt`` and
@@ -694,68 +696,87 @@ M5 and M6 (figures table). The monitor's signals can leave the square only
 upward, through layers that the block uses as well, so their tracks must be
 agreed with the block. None are reserved today.
 
-Figures of run 021
+Figures of run 025
 ------------------
 
-Run 021 is commit 167f58a (release 1.1), built by one ``make signoff`` from
-an empty build folder with 8 threads.
-Slacks are worst slacks over every endpoint, and skew and insertion are at SS
-with the late derate. The sign-off figures come from the sign-off run of
-that build.
+Run 025 is the candidate build of main (flow of commit 5ba2179), made by
+``make all gds final-report views`` from an empty build folder with 8
+threads. Slacks are worst slacks over every endpoint, and skew and insertion
+are at SS with the late derate. The sign-off figures come from ``signoff
+run --record`` on its database. Figures at the SRAM pins and the SRAMs'
+power rest on the macro's typical view and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run 021
+     - run 025
      - source
    * - setup, ``func``, SS / TT / FF
-     - +18.4 / +227.0 / +284.5 ps
+     - +29.6 / +185.5 / +239.2 ps
      - sign-off
    * - hold, ``func``, SS / TT / FF
-     - +13.9 / +14.3 / +8.5 ps
+     - +29.1 / +17.8 / +5.7 ps
      - sign-off
    * - setup, ``shift``, SS / TT / FF
-     - +868.9 / +889.3 / +901.9 ps
+     - +867.9 / +888.4 / +901.2 ps
      - sign-off
    * - hold, ``shift``, SS / TT / FF
-     - +14.9 / +15.5 / +9.2 ps
+     - +18.1 / +9.9 / +4.2 ps
      - sign-off
+   * - estimate: setup at the SRAM inputs, from the SRAM outputs, ``func``
+       SS / FF
+     - +388.3 / +588.2 ps, +278.9 / +475.0 ps
+     - final report
+   * - estimate: hold at the SRAM inputs, ``func`` SS / FF
+     - +67.5 / +11.7 ps against the view's 50 ps and the 10 ps
+       uncertainty, so an FF hold time of up to about 61 ps would be met
+     - final report
+   * - SRAM clock ahead of the mean of its input registers, SS / FF
+     - 63.3 to 80.4 ps / 45.8 to 61.0 ps over the eight SRAMs
+     - final report
    * - slew and capacitance
      - no pin over its limit
      - sign-off
    * - mean clock arrival at the port registers, SS / TT / FF
-     - dsp_clk 268.7 / 205.8 / 172.6 ps, cfg_clk 323.7 / 241.5 / 197.2 ps,
-       mac_clk 91.9 / 70.2 / 58.5 ps, scan_clk in ``shift``
-       343.9 / 263.1 / 220.1 ps
+     - dsp_clk 280.2 / 214.0 / 179.2 ps, cfg_clk 335.8 / 249.6 / 203.2 ps,
+       mac_clk 91.2 / 69.6 / 58.0 ps, scan_clk in ``shift``
+       357.7 / 276.3 / 232.4 ps
      - sign-off
    * - farthest port register from that mean, SS
-     - dsp_clk 21.0 ps (limit 47.1), cfg_clk 2.2 ps (limit 94.1), mac_clk
-       2.4 ps (limit 128.0), scan_clk 74.1 ps (limit 500.0)
+     - dsp_clk 28.6 ps (limit 47.1), cfg_clk 2.1 ps (limit 94.1), mac_clk
+       2.1 ps (limit 128.0), scan_clk 144.5 ps (limit 500.0)
      - sign-off
    * - clock slew at the registers, TT
-     - 42.5 ps at most, at the divider (limit 60)
+     - 38.4 ps at most, at the divider (limit 60)
      - sign-off
    * - skew / insertion per domain
-     - dsp_clk 51.7 / 323.3 ps, cfg_clk 6.8 / 354.4 ps, mac_clk
-       7.7 / 105.4 ps
+     - dsp_clk 68.6 / 338.7 ps, cfg_clk 7.1 / 367.1 ps, mac_clk
+       9.2 / 107.0 ps
      - target measurement
+   * - grant entry bound's slack over the mac and dsp leaf skews
+     - 578.5 ps
+     - target measurement (``entry_margin``)
    * - hold-fix cells
-     - 1,974 cells, 143.9 um2, 1.00% of the standard-cell area
+     - 1,106 cells, 80.6 um2, 0.56% of the standard-cell area
      - target measurement
    * - hold cells by class
-     - clock generator 1, scan-chain hops 682, SRAM inputs 0, cfg to dsp 0,
-       dsp to cfg 12, mac crossings 107, ports 662, other 510
+     - clock generator 1, scan-chain hops 76, SRAM inputs 0, cfg to dsp 0,
+       dsp to cfg 13, mac crossings 112, ports 299, other 605
      - hold-cell classes
    * - SLVT share
-     - 1.63%
+     - 1.20%
      - target measurement
    * - cells
-     - 108,650 synthesized, 113,192 placed (14,343.3 um2), 58.0%
+     - 108,183 synthesized, 112,726 placed (14,378.7 um2), 58.1%
        utilization after routing
      - sign-off
+   * - spare cells
+     - 1,199 cells in 79 clusters, 151.9 um2 (1.06% of the standard-cell
+       area)
+     - target measurement
    * - routing
-     - 471,227 um of signal wire on M2 to M7 (267.8 um on M7), 1,017,871
+     - 462,564 um of signal wire on M2 to M7 (223.4 um on M7), 1,001,947
        vias, 0 router violations
      - sign-off
    * - scan chains
@@ -763,32 +784,26 @@ that build.
        in chain 0
      - stitch report
    * - ``scan_en`` tree, routed slew at SS
-     - 84.7 ps at most (``u_coarse_gate`` SE pin)
+     - 65.7 ps at most (``u_coarse_gate`` SE pin)
      - routed fanout check
-   * - power, TT, workload run (4,598 ns, 440.3 nJ)
-     - 95.8 mW: SRAMs 52.3 mW, combinational 26.6 mW, sequential 11.7 mW,
-       clock 5.2 mW, with 1.2 mW of leakage in the total
-     - sign-off
-   * - static drop at TT, 0.7 V, fed at the 28 M9 pin shapes of each rail
-     - 0.39% (2.7 mV), limit 3%
+   * - power, TT, workload run (4,598 ns, 440.5 nJ)
+     - 95.8 mW: SRAMs 52.3 mW (estimate), combinational 26.2 mW,
+       sequential 11.9 mW, clock 5.4 mW, with 1.2 mW of leakage in the total
      - sign-off
    * - static drop at TT fed at the bump plan (Masbate-CFO interface,
        Supply bumps)
-     - VDD 1.43%, VSS 1.70%, on run 022's final database
-     - sign-off ``--only ir`` with the bump feed points
+     - VDD 1.38%, VSS 1.69%, limit 3%
+     - sign-off
    * - keep-out
-     - no cell and no wire or via on M1 to M4 inside, while 8 routed
-       segments on M5, 2 on M6 and one M5 to M6 via, and the supply straps
-       on M5 to M9, cross it
-     - query of the final DEF
+     - no cell and no wire or via on M1 to M4 inside, while 41 signal wire
+       segments on M5, 23 on M6 and one on M7, 16 M5 to M6 vias and 3 M6 to
+       M7 vias, and the supply straps on M5 to M9, cross it
+     - query of the final database
    * - DRC and LVS
      - 0 DRC violations on 95 of the die's 475 windows, and LVS traced the
        metal to the cell pins (the kit has no LVS deck). Both take the SRAMs
        as their LEF pins.
      - sign-off
-
-The bump-fed drop was judged on run 022's final database, whose grid and
-SRAM row equal run 021's; run 021 itself was judged fed at its M9 pins only.
 
 Hand-off views
 --------------
@@ -873,8 +888,8 @@ A small top over the models, with the block's budgets, derate and
 uncertainty, is compared port by port with the block's flat timing at SS and
 FF, for setup and for hold (views check). No port may read better over the
 models than in the block, and the largest pessimism of each group is in the
-release record. The AXI4-Lite outputs read 39.3 ps worse at SS and 22.5 ps
-worse at FF than in the block (run 021), because a top cannot remove the
+release record. The AXI4-Lite outputs read 39.5 ps worse at SS and 22.8 ps
+worse at FF than in the block (run 025), because a top cannot remove the
 pessimism on the divider's path that their launch shares with
 ``cfg_clk_out``. The reset pins and ``scan_in`` keep the writer's arcs, which
 carry no derate, and ``shift`` is not modelled. These are timed by the
@@ -886,6 +901,7 @@ Open items
 
 The open items of release 1.0 are listed with their reasons in the release
 record (Known open items). Those that concern the chip are the timing
-models' missing derate on check arcs, the static drop fed at every M9 strap
-rather than at the chip's bumps, and capture in test mode, which is not
-timed.
+models' missing derate on check arcs and capture in test mode, which is not
+timed. Timing at the SRAM pins and the SRAMs' power are estimates on the
+macro's typical view, and the SRAM clock lead and the hold repair at the
+macro buses are to be judged again with corner views of the SRAM.

@@ -407,28 +407,32 @@ Release 1.2 in progress
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 makes the layout ready for a fix in metal alone and closes the
-open items of 1.1 that bear on the hand-off. Main holds its flow, and no
-release build of it is made yet:
+open items of 1.1 that bear on the hand-off. Main holds its flow. Run 025,
+its candidate build, reached the views, and ``signoff run --record`` on its
+database gave
+``SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+(Closure runs, Run 025). Its views and record are committed:
 
 - Spare cells: 79 clusters on a 24 um grid and 12 more spare flops on
-  cfg_clk and mac_clk, 1.07% of the cell area (Masbate-CFO integration,
-  Spare cells).
+  cfg_clk and mac_clk, 1,199 cells and 1.06% of the cell area (Masbate-CFO
+  integration, Spare cells).
 - Metal revision: ``ID`` [7:0] from tie-cell pairs, 0x01 (Masbate-CFO
   specification, Metal revision).
 - Metal-only ECO: a rehearsal in ``eco/`` that routes only the changed nets
   with every other wire held, signed off as the ``eco`` variant with
-  ``frozen`` judged. It passed on a test base made from run 022's database,
-  not yet on a base with the real spares.
+  ``frozen`` judged. On run 025's database it changed 12 nets and held the
+  other 112,812 identical in 733 s.
 - Ports hold class: the West capture registers on a branch of their own
   ahead of the dsp mean, and in ``shift`` the cfg leaves levelled with the
-  scan reference (Masbate-CFO specification, Clock trees). At the repair
-  stage of a trial on run 023's tree the ports class fell from 510 to 273
-  cells and the ``func`` hold cells from 928 to 721; the final figures wait
-  for the candidate build.
+  scan reference (Masbate-CFO specification, Clock trees). The ports class
+  fell from 660 (run 022) to 299 cells and the total from 1,400 to 1,106,
+  above the 220 and 1,000 aimed at.
 - Drop at the bumps: sign-off is fed at the bump plan of the interface note
-  (run 022's database: 1.43% and 1.70%), and the strap-fed figure is kept
-  beside it.
+  (run 025: 1.38% and 1.69%), and the strap-fed figure is kept beside it.
+- Timing at the SRAM pins and the SRAMs' power are marked as estimates on
+  the macro's typical view, the grant entries' crossing reason and
+  constraint describe the RTL, with their margin measured, and CI's
+  floorplan check runs on the globally placed database.
 
-The views and ``runs/signoff.csv`` on main are still run 022's, so
-``rebuilt`` and ``record`` fail on a build of main until the candidate's are
-recorded and committed.
+The unbroken ``make signoff`` of main and its ``--release`` run are not
+made, so release 1.2 is not released.

@@ -256,7 +256,7 @@ hold over both modes and all corners).
      - not reached
    * - 024
      - main's release 1.2 flow with the West repeater, from run 023's stitched database
-     - global route and its hold repairs; the later stages were still running when this row was written
+     - global route and its hold repairs; the run ended with its machine in the later stages
      - -22.2 (global route)
      - not measured
      - +5.0 (func, FF, global-route parasitics)
@@ -264,6 +264,16 @@ hold over both modes and all corners).
      - not reached
      - not measured
      - not reached
+   * - 025
+     - main's release 1.2 flow with the keep-out step, commit 5ba2179, empty build folder
+     - ``make`` to the views, ``signoff run --record``, project checks, ECO rehearsal
+     - +29.6
+     - 0
+     - +4.2 (shift, FF)
+     - 0
+     - 0
+     - 14,379
+     - 112,726
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 024, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 022, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 025, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 025, recorded with ``signoff run --record``.

@@ -10,112 +10,106 @@ signed off at 1.0625 GHz in a functional and a scan-shift mode.
 
 ![routed design](runs/routed.png)
 
-The picture is the routed design of release 1.1 (runs 019 to 021: eight
-SRAMs along the south edge in back-to-back pairs, the monitor keep-out north
-of centre, signal routing on M2 to M7). Its floorplan, pins and abstract are
-those of release 1.0.
+The picture is the routed design of run 025 on main: eight SRAMs along the
+south edge in back-to-back pairs, the monitor keep-out north of centre,
+signal routing on M2 to M7.
 
-**Status: signed off, release 1.1 (commit 167f58a; Masbate-CFO release 1.0, Release 1.1).**
-Run 021 built it with one unbroken `make signoff THREADS=8` from a clean
-checkout with an empty build folder and the locked limits beside it. Its
-sign-off run, with `lock` judged, gave
-`SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults`, and the project checks passed 15 of 15.
-`signoff run --release` on its database gave
-`SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults`.
-Release 1.1 has the RTL, the bench and the cases of release 1.0.1 and
-recovers hold-fix area and power: 1,974 hold cells (1.00% of the cell area)
-against 9,555 (4.68%), 113,192 placed cells against 120,784, and 95.8 mW
-against 96.7 mW at TT on the workload run. Release 1.0.1 (commit 01e0502,
-run 018) is the release before it.
+**Main: SIGNOFF PASS on run 025, the candidate build; not released.** Run
+025 is one `make all gds final-report views THREADS=8` from an empty build
+folder with the flow of commit 5ba2179. Later commits change no layout
+stage, only the final report's wording of the SRAM lead, a fault case of
+the project checks and the floorplan check's fault case. With its views
+committed, `signoff run signoff/masbate_cfo.toml --record` on its database
+gave
+`SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record`.
+The project checks (`tests/project_checks.sh`) then passed 16 of 16 on the
+same database. Main holds release 1.1's design with the flow of release 1.2
+(spare-cell clusters, the metal revision cells, the metal-only ECO
+rehearsal in `eco/`, the West capture registers on a clock branch of their
+own, the drop judged at the chip's bumps). The unbroken `make signoff` of
+main and its `--release` run have not been made, so release 1.2 is not
+released.
 
-**Main: release 1.2 in progress, not signed off.** Main carries release
-1.1's chain order by clock leaf (run 022) and the flow of release 1.2
-(Masbate-CFO release 1.0, Release 1.2 in progress): spare-cell clusters, a
-metal revision in `ID` [7:0] from tie-cell pairs, a metal-only ECO
-rehearsal in `eco/` with its own sign-off variant, the West capture
-registers on a clock branch of their own against the port budgets' hold
-side, and the drop judged at the chip's bumps. CI passes on it. No build of
-main has reached the views: run 023 was stopped in detailed routing for a
-change to the West branch, and run 024, the candidate, had passed its
-global route when this was written. The views and
-`runs/signoff.csv` on main are still run 022's, so `rebuilt` and `record`
-fail on a build of main until the candidate's are recorded.
+**Release 1.1 is the last release (commit 167f58a; Masbate-CFO release 1.0,
+Release 1.1).** Run 021 built it with one unbroken `make signoff THREADS=8`
+from a clean checkout, and its sign-off gave `SIGNOFF PASS masbate_cfo: 30
+passed; not applicable: frozen, antenna, levels, faults`, as did `signoff
+run --release` on its database.
 
-Figures of main so far, each with its run:
-
-- Spares: 79 clusters and 170 spare flops, 1.07% of the cell area, no
-  standard-cell point farther than 16.98 um from a cluster (run 023, stitch
-  stage).
-- Hold cells at the repair before routing: 1,030 in run 023 (ports 510)
-  against 1,295 in run 022 (ports 654); with the West repeater now on main,
-  822 (run 024), of which the `func` sessions' 721 hold 273 in the ports
-  class (a trial on run 023's tree), and 56 more at the global route
-  (Closure runs, Runs 023 and 024).
-- Static drop fed at the bumps of the interface note: 1.43% on `VDD` and
-  1.70% on `VSS`, judged on run 022's final database; 0.29% and 0.39% fed
-  at every M9 strap.
-- Metal-only ECO: the rehearsal routed 9 changed nets alone, with every
-  other net, the placement and the supply identical to the base, in 12.5
-  minutes, and its sign-off variant passed 29 checks with `frozen` judged
-  (`record` open for want of a row), on a test base made from run 022's
-  database with six spare clusters added. It has not run on a base with the
-  real spares.
+Timing at the SRAM pins and the SRAMs' power rest on the macro's typical
+view alone, so they are estimates (rows marked *estimate* below). The
+macro's single view has a flat 50 ps setup and hold at every input. The
+SDC's derate scales its clock-to-read-data arcs but none of its checks, so
+at SS and FF every input is judged against the typical 50 ps. In run 025
+the clock trees bring each SRAM's clock 45.8 to 61.0 ps ahead of its input
+registers at FF (63.3 to 80.4 ps at SS), no hold cell sits on an SRAM
+input, and the worst SRAM input at FF holds 11.7 ps beyond the 50 ps and
+the 10 ps uncertainty. A real FF hold time of up to about 61 ps would still
+be met. The lead and the hold repair at the macro buses are to be judged
+again with corner views of the SRAM.
 
 ## Targets
 
-| target | limit | release 1.0.1, run 018 | release 1.1, run 021 | chain order, run 022 | source |
-|---|---|---|---|---|---|
-| throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | 1.0 | 1.0 | sign-off bench, workload run |
-| first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | 2H + 56 | 2H + 56 | sign-off bench, all runs |
-| NCO phase to next update, phase accumulator | at most 10 cycles, one cycle | 8 cycles, one cycle | same RTL | same RTL | `tests/run_loop_engine.sh` |
-| setup, `func`, SS / TT / FF | met | +13.4 / +158.2 / +223.3 ps | +18.4 / +227.0 / +284.5 ps | +29.1 / +205.7 / +257.7 ps | sign-off |
-| setup, `shift`, SS | met | +867.3 ps | +868.9 ps | +869.7 ps | sign-off |
-| hold, `func`, SS / TT / FF | met | +17.6 / +13.1 / +6.2 ps | +13.9 / +14.3 / +8.5 ps | +13.2 / +13.6 / +8.2 ps | sign-off |
-| hold, `shift`, SS / TT / FF | met | +23.3 / +21.7 / +11.9 ps | +14.9 / +15.5 / +9.2 ps | +22.2 / +18.1 / +9.8 ps | sign-off |
-| setup and hold uncertainty | 28 ps and 10 ps | in both SDCs | in both SDCs | in both SDCs | sign-off `sdc` check |
-| hold-fix cells | at most 10% of cell area | 4.68% (9,555 cells) | 1.00% (1,974 cells) | 0.71% (1,400 cells) | `flow/measure_targets.tcl`, `flow/hold_classes.tcl` |
-| skew per domain | 80 ps | dsp 52.4, cfg 5.2, mac 7.5 ps | dsp 51.7, cfg 6.8, mac 7.7 ps | dsp 47.6, cfg 6.8, mac 7.8 ps | `flow/measure_targets.tcl` |
-| insertion delay | 350 ps, 420 ps for cfg_clk | dsp 323.8, cfg 364.8, mac 106.2 ps | dsp 323.3, cfg 354.4, mac 105.4 ps | dsp 321.3, cfg 358.4, mac 104.5 ps | `flow/measure_targets.tcl` |
-| port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | met | met | sign-off `clocks` |
-| SLVT share of cells | at most 25% | 1.62% | 1.63% | 1.73% | `flow/measure_targets.tcl` |
-| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.41% fed at every M9 strap | 0.39% fed at every M9 strap | 0.39% fed at every M9 strap; fed at the bumps, VDD 1.43%, VSS 1.70% | sign-off `ir` |
-| power, TT, workload run | none in the specification; release 1.1 aims below release 1.0 | 96.7 mW | 95.8 mW | 95.7 mW | sign-off `power` |
-| slew | Liberty's 320 ps | met | met | met | sign-off `electrical` |
-| outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | same | same | sign-off `goals` |
-| utilization at the floorplan | measured against the 54% start | 56.84% | same floorplan | same floorplan | floorplan report |
-| keep-out, pin sides, macro orientation, signal layers | as specified | all met | all met | all met | floorplan check and sign-off `routing` |
-| scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | same chains | same chains, ordered by clock leaf after the tree, flushed in simulation | `tests/run_scan_shift.sh` |
-| control outputs known after reset | all, from the stated edges | 13 of 13, RTL and final netlist | 13 of 13, final netlist | 13 of 13, final netlist | `tests/run_reset_xcheck.sh` |
-| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
-| equivalence, gate-level bench | pass | pass on the synthesized and the final netlist | pass | pass | sign-off |
-| size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 120,784 placed | 108,650 synthesized, 113,192 placed | 108,650 synthesized, 112,632 placed | sign-off `size` |
-| line and branch coverage | 90% | 99.9% and 99.8% | 99.9% and 99.8% | 99.9% and 99.8% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
-| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 018's database, views check passes | models of run 021's database (byte-equal to run 019's, LEF unchanged since release 1.0), views check passes, AXI4-Lite outputs 39.3 ps worse at SS | models of run 022's database (committed on main; LEF unchanged), views check passes, AXI4-Lite outputs 39.8 ps worse at SS | `tests/check_views.sh`, sign-off `rebuilt` |
+Run 025 figures come from its sign-off run, its final report
+(`reports/final_summary.txt`) and the project checks on its database.
+
+| target | limit | release 1.1, run 021 | main, run 025 | source |
+|---|---|---|---|---|
+| throughput | 1 word per cycle | 1.0 (`FIGURE words_per_cycle`) | 1.0 | sign-off bench, workload run |
+| first derotated word | at most 2H + 64 cycles | 2H + 56 in every run | 2H + 56 | sign-off bench, all runs |
+| NCO phase to next update, phase accumulator | at most 10 cycles, one cycle | 8 cycles, one cycle | same RTL | `tests/run_loop_engine.sh` |
+| setup, `func`, SS / TT / FF | met | +18.4 / +227.0 / +284.5 ps | +29.6 / +185.5 / +239.2 ps | sign-off |
+| setup, `shift`, SS | met | +868.9 ps | +867.9 ps | sign-off |
+| hold, `func`, SS / TT / FF | met | +13.9 / +14.3 / +8.5 ps | +29.1 / +17.8 / +5.7 ps | sign-off |
+| hold, `shift`, SS / TT / FF | met | +14.9 / +15.5 / +9.2 ps | +18.1 / +9.9 / +4.2 ps | sign-off |
+| *estimate:* setup at the SRAM inputs and from the SRAM outputs, `func` SS / FF | met | not reported | inputs +388.3 / +588.2 ps, outputs +278.9 / +475.0 ps | final report, typical SRAM view |
+| *estimate:* hold at the SRAM inputs, `func` SS / FF | met | not reported | +67.5 / +11.7 ps, no hold cell on an SRAM input | final report and hold-cell classes, typical SRAM view |
+| SRAM clock ahead of its input registers, SS / FF | none; covers the SRAM's 50 ps hold | not reported | 63.3 to 80.4 / 45.8 to 61.0 ps | final report |
+| setup and hold uncertainty | 28 ps and 10 ps | in both SDCs | in both SDCs | sign-off `sdc` check |
+| hold-fix cells | at most 10% of cell area | 1.00% (1,974 cells) | 0.56% (1,106 cells) | `flow/measure_targets.tcl`, `flow/hold_classes.tcl` |
+| skew per domain | 80 ps | dsp 51.7, cfg 6.8, mac 7.7 ps | dsp 68.6, cfg 7.1, mac 9.2 ps | `flow/measure_targets.tcl` |
+| insertion delay | 350 ps, 420 ps for cfg_clk | dsp 323.3, cfg 354.4, mac 105.4 ps | dsp 338.7, cfg 367.1, mac 107.0 ps | `flow/measure_targets.tcl` |
+| port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | dsp 28.6 ps at SS | sign-off `clocks` |
+| grant entry bound's slack over the mac and dsp leaf skews | at least 0 | not measured | 578.5 ps | `flow/measure_targets.tcl` (`entry_margin`) |
+| SLVT share of cells | at most 25% | 1.63% | 1.20% | `flow/measure_targets.tcl` |
+| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.39% fed at every M9 strap | fed at the bumps, VDD 1.38%, VSS 1.69% | sign-off `ir` |
+| power, TT, workload run | none in the specification | 95.8 mW | 95.8 mW, of which *estimate:* SRAMs 52.3 mW | sign-off `power` |
+| slew | Liberty's 320 ps | met | met, 252.5 ps at most | sign-off `electrical` |
+| outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | same | sign-off `goals` |
+| utilization at the floorplan | measured against the 54% start | 56.84% | 56.79% | floorplan report |
+| keep-out, pin sides, macro orientation, signal layers | as specified | all met | all met, on the globally placed database in CI too | floorplan check and sign-off `routing` |
+| scan chains | 16, balanced within one flop | 16 chains of 493 or 494 flops, 2 lockup latches, flushed in simulation | same chains, ordered by clock leaf, flushed in simulation | `tests/run_scan_shift.sh` |
+| control outputs known after reset | all, from the stated edges | 13 of 13, final netlist | 13 of 13, final netlist | `tests/run_reset_xcheck.sh` |
+| routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
+| equivalence, gate-level bench | pass | pass | pass | sign-off |
+| size | about 108,700 synthesized cells planned (specification, Cell budget) | 108,650 synthesized, 113,192 placed | 108,183 synthesized, 112,726 placed | sign-off `size` |
+| line and branch coverage | 90% | 99.9% and 99.8% | 99.9% and 99.8% | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| hand-off views | LEF, Liberty SS/TT/FF (late and early), SDC, netlist, SPEF, GDS | models of run 021's database, views check passes | LEF and models of run 025's database (committed; the pins moved within their sides), views check passes, AXI4-Lite outputs 39.5 ps worse at SS | `tests/check_views.sh`, sign-off `rebuilt` |
 
 ## Open items
 
-- Release 1.2 is not built: the candidate run to the views, its
-  `signoff run --record`, the unbroken `make signoff` of the commit that
-  holds its views, its `--release` run and the ECO rehearsal's sign-off on
-  that base are all still to run. `rebuilt` and `record` fail on main until
-  then.
-- Ports hold class: at the repair stage of the West repeater trial it held
-  273 cells, above the 220 aimed at, with 401 in "other" from the West
-  registers' hops into the coarse estimator; the final classes and the port
-  registers' offsets at SS and FF against sign-off's 47.1 ps wait for the
-  candidate.
+- Release 1.2 is not released: the unbroken `make signoff` of main, its
+  `--release` run and the sign-off of the ECO rehearsal on that build are
+  still to run.
+- SRAM pins and SRAM power: estimates on the typical-only view (above),
+  until corner views of the macro exist.
+- The grant FIFO's entries cross from mac_clk to dsp_clk under the scheme
+  "other", which sign-off accepts on its written reason and does not
+  verify. The project's stand-in is the `entry_margin` figure of the target
+  measurement and its fault case (the bound cut to 10 ps, which gives
+  -283.4 ps and fails).
+- Hold cells of release 1.2's plan: the ports class holds 299 cells against
+  the 220 aimed at, and the total 1,106 against 1,000 (run 025). Both are
+  inside the 10% area limit.
+- dsp skew rose to 68.6 ps (run 021: 51.7 ps) with the West capture branch
+  and the spare flops on the leaves; it is inside the 80 ps limit.
 - The dsp spare flops hang on the nearest free-running leaf within 20 um,
-  else on the nearest dsp leaf: 79 of the 158 sat behind a clock gate in
-  run 023 (`reports/spare_clocks.txt`).
-- Setup at TT and FF fell in run 022 on one West input, `s_axis_tuser[3]`,
-  whose 145 um port net the global router moved from M3 and M4 to M2 and M3
-  (about 30 ps at every corner); the capture clock did not move. Its input
-  buffer sits about 145 um from the port. Left as it is.
-- The clock slew at the divider (45.4 ps in run 022, limit 60 ps) rose from
-  release 1.0.1's 27.4 ps because the divider's 66 um clock net, a leaf, is
-  now routed on M2 and M3; release 1.0.1's ECO route had moved every clock
-  leaf to M4 and M5. Left as it is.
+  else on the nearest dsp leaf, so 79 of the 158 sit behind a clock gate in
+  run 025 (`reports/spare_clocks.txt`).
+- The clock slew at the divider (38.4 ps at TT in run 025, limit 60 ps) is
+  above release 1.0.1's 27.4 ps because the divider's clock net, a leaf, is
+  routed on M2 and M3. Left as it is.
 - The ECO route of the base flow is a detailed route of the whole block
   within the kept guides (Closure runs, ECO route trials); the metal-only
   method of `eco/` is not used there.
@@ -123,8 +117,9 @@ Figures of main so far, each with its run:
   worse at SS than the block, since it cannot remove the pessimism on the
   divider's path shared with `cfg_clk_out`. The reset pins and `scan_in`
   keep the writer's arcs (Masbate-CFO release 1.0, Release 1.0.1).
-- The cfg leaves land about 50 ps after the mean dsp leaf; the reason to
-  keep them there is in the closure runs.
+- The cfg port registers' clock lands 55.6 ps after the dsp port registers'
+  mean at SS (335.8 against 280.2 ps, run 025); the reason to keep the cfg
+  leaves there is in the closure runs.
 - Size: the requirements' estimate was 50,000 placed cells; two engines, the
   smallest legal count, place about 113,000 (specification, Cell budget).
 
@@ -159,8 +154,10 @@ generator's, measures the NCO loop, runs the four-state reset simulation and
 shows it failing on a planted fault, proves that SI cannot reach a scan flop
 with SE at 0 (and shows the proof failing with SE at 1), runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement
-with its constraint, macro, supply and floorplan checks, shows the floorplan
-check failing on a spoiled database, stitches the chains on the globally
+with its constraint, macro, supply and floorplan checks (the floorplan check
+on the globally placed database), shows the floorplan check failing on a
+spoiled copy of that database (a macro moved, a pin on the wrong side, a
+cell in the keep-out), stitches the chains on the globally
 placed database and flushes them in simulation, and runs `signoff run
 --early` on the stitched database.
 
