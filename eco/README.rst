@@ -53,7 +53,8 @@ Steps
        as special wiring
    * - ``route.tcl``
      - global and detailed route of the changed nets in a scratch session
-       from that DEF
+       from that DEF, on M2 to M4 alone, since the variant holds M5 and
+       above
    * - ``splice.py``
      - the routed nets' wiring into the patched DEF
    * - ``finish.tcl``
@@ -102,9 +103,8 @@ slacks, the spares used, the nets routed and removed, the changed layers,
 the opens and shorts check, the run time and, after ``make signoff``, the
 verdict line. ``reports/compare.txt`` holds the comparison with the base.
 
-The ``eco`` variant has no row in the run table yet, so its ``record``
-check fails until the first sign-off on a base with spares is run once with
-``--record`` and the table is committed.
+The ``eco`` variant's rows in the run table (``masbate_cfo-eco``) are
+those of the rehearsal on run 025.
 
 Rehearsal on run 022
 --------------------
@@ -143,3 +143,55 @@ target 12.5 minutes on 4 threads, most of it in the four timing sessions.
 Sign-off of the variant passed every check but ``record`` (29 passed, with
 the base's setup and hold slack of 29.1 ps and 8.2 ps), in 58 minutes on
 4 threads.
+
+Rehearsal on run 025
+--------------------
+
+Run 025 is the first base with the real spares. The rehearsal chose these
+nets and spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - net
+     - spares
+     - worst setup / hold slack before (ps)
+   * - ``dsp_clk``
+     - ``_000112_``, 1 load, 11.4 um
+     - ``spare_r3_c5_inv_0``, ``spare_r3_c5_inv_1``
+     - 426.9 / 57.7
+   * - ``cfg_clk``
+     - ``_017486_``, 1 load, 6.2 um
+     - ``spare_r7_c5_inv_0``, ``spare_r7_c5_inv_1``
+     - 1484.0 / 41.8
+   * - ``mac_clk``
+     - ``_016843_``, 1 load, 0.9 um
+     - ``spare_r7_c4_inv_0``, ``spare_r7_c4_inv_1``
+     - 814.8 / 37.6
+
+Twelve nets were routed (the three cut nets, six new inverter outputs and
+the three clusters' tie nets), and the other 112,812 came out identical to
+the base. In the first run the scratch route used the whole signal stack,
+and sign-off's ``frozen`` check failed on one new via up to M5::
+
+    fail layer/M5: 1 changes: _017486_ (VIA45 new at 119.82 178.332)
+    fail layer/V4: 1 changes: _017486_ (VIA45 new at 119.82 178.332)
+
+``route.tcl`` now routes on M2 to M4 alone. The rehearsal then changed M1
+to M4 and V1 to V3 only, in 834 s on 4 threads, and ``frozen`` passed 18 of
+18. Sign-off of the variant still failed one check:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 5 items passed, 1437 s
+           fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _000112_ and _016375_ at 119.292 88.893 um
+   SIGNOFF FAIL masbate_cfo-eco (not signed off): 28 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults, record
+
+The scratch router reported no violation. It takes the held nets as
+special wires and presumably does not judge the M2 corner spacing between a
+regular wire and a special one, which was not confirmed. The miss stands
+open: the changed net
+``_000112_`` runs within the corner spacing of the held net ``_016375_``.
+That run was made with ``--record``, which wrote the variant's rows.
+

@@ -9,8 +9,10 @@ set_thread_count $threads
 read_kit_lefs
 read_def $eco_dir/scratch.def
 
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+# The variant holds M5 and above, so the changed nets stay on M2 to M4, or a router's via up to M5
+# breaks the frozen masks.
+set_routing_layers -signal M2-M4 -clock M2-M4
+set_global_routing_layer_adjustment M2-M4 $layer_adjustment
 global_route -verbose
 detailed_route -output_drc $eco_dir/reports/route_drc.rpt -verbose 1
 write_def $eco_dir/routed_scratch.def
