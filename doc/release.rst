@@ -420,8 +420,10 @@ database gave
   specification, Metal revision).
 - Metal-only ECO: a rehearsal in ``eco/`` that routes only the changed nets
   with every other wire held, signed off as the ``eco`` variant with
-  ``frozen`` judged. On run 025's database it changed 12 nets and held the
-  other 112,812 identical in 733 s.
+  ``frozen`` judged. On run 025's database it changed 12 nets on M1 to M4
+  and held the other 112,812 identical, and ``frozen`` passed, but the
+  variant's sign-off fails ``routing`` on one M2 corner-spacing marker that
+  the scratch router did not report (eco notes, Rehearsal on run 025).
 - Ports hold class: the West capture registers on a branch of their own
   ahead of the dsp mean, and in ``shift`` the cfg leaves levelled with the
   scan reference (Masbate-CFO specification, Clock trees). The ports class

@@ -89,9 +89,12 @@ Run 025 figures come from its sign-off run, its final report
 
 ## Open items
 
-- Release 1.2 is not released: the unbroken `make signoff` of main, its
-  `--release` run and the sign-off of the ECO rehearsal on that build are
-  still to run.
+- Release 1.2 is not released: the unbroken `make signoff` of main and its
+  `--release` run are still to pass.
+- Metal-only ECO rehearsal on run 025's base: with its route held to M2 to
+  M4 the `eco` variant's `frozen` check passes, but its sign-off fails
+  `routing` on one M2 corner-spacing marker between the changed net
+  `_000112_` and the held net `_016375_` (eco notes, Rehearsal on run 025).
 - SRAM pins and SRAM power: estimates on the typical-only view (above),
   until corner views of the macro exist.
 - The grant FIFO's entries cross from mac_clk to dsp_clk under the scheme
