@@ -596,9 +596,9 @@ the final database into the sign-off configuration's bump file. Fed so,
 run 025's final database drops 1.38% (9.7 mV) on ``VDD`` and 1.69%
 (11.8 mV) on ``VSS``, worst over SRAM bank 0 in the south-west for ``VSS``
 and at a dsp clock buffer beside the SRAM row near x = 24 um for ``VDD``.
-Run 022's database, with the same grid, fed at every M9 pin shape, the
-figure of the earlier releases, dropped 0.29% and 0.39%; ``make signoff``
-keeps that figure beside the other (``-D feed=straps``).
+Fed at every M9 pin shape, the figure of the earlier releases, the same
+database (rebuilt byte-equal in run 026) drops 0.28% and 0.41%; ``make
+signoff`` keeps that figure beside the other (``-D feed=straps``).
 
 The earlier note of 1.80% and 1.71% with bumps (run 004) was not fed at
 bumps. OpenROAD feeds a net at its block pins wherever it has them and then

@@ -436,5 +436,9 @@ database gave
   constraint describe the RTL, with their margin measured, and CI's
   floorplan check runs on the globally placed database.
 
-The unbroken ``make signoff`` of main and its ``--release`` run are not
-made, so release 1.2 is not released.
+Run 026, one unbroken ``make signoff`` of commit 67c5c93 from an empty
+build folder, gave
+``SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults``
+with the project checks 16 of 16 and a final DEF byte-equal to run 025's
+(Closure runs, Run 026). The ECO rehearsal's sign-off fails and the
+``--release`` run is not made, so release 1.2 is not released.

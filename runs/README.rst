@@ -274,6 +274,16 @@ hold over both modes and all corners).
      - 0
      - 14,379
      - 112,726
+   * - 026
+     - commit 67c5c93 (run 025's views and record), clean clone, empty build folder
+     - ``make signoff``: sign-off and project checks; the ECO rehearsal part not awaited
+     - +29.6
+     - 0
+     - +4.2 (shift, FF)
+     - 0
+     - 0
+     - 14,379
+     - 112,726
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 025, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 025, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 026, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 025, recorded with ``signoff run --record``.

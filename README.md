@@ -14,21 +14,23 @@ The picture is the routed design of run 025 on main: eight SRAMs along the
 south edge in back-to-back pairs, the monitor keep-out north of centre,
 signal routing on M2 to M7.
 
-**Main: SIGNOFF PASS on run 025, the candidate build; not released.** Run
-025 is one `make all gds final-report views THREADS=8` from an empty build
-folder with the flow of commit 5ba2179. Later commits change no layout
-stage, only the final report's wording of the SRAM lead, a fault case of
-the project checks and the floorplan check's fault case. With its views
-committed, `signoff run signoff/masbate_cfo.toml --record` on its database
-gave
-`SIGNOFF PASS masbate_cfo: 29 passed; not applicable: frozen, antenna, levels, faults, record`.
-The project checks (`tests/project_checks.sh`) then passed 16 of 16 on the
-same database. Main holds release 1.1's design with the flow of release 1.2
-(spare-cell clusters, the metal revision cells, the metal-only ECO
-rehearsal in `eco/`, the West capture registers on a clock branch of their
-own, the drop judged at the chip's bumps). The unbroken `make signoff` of
-main and its `--release` run have not been made, so release 1.2 is not
-released.
+**Main: SIGNOFF PASS in an unbroken `make signoff` (run 026, commit
+67c5c93); not released.** Run 026 is one `make signoff THREADS=8` on a clean
+clone of commit 67c5c93 with an empty build folder and the locked limits
+beside it. Its sign-off gave
+`SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults`,
+with `rebuilt` and `record` judged, and the project checks
+(`tests/project_checks.sh`) passed 16 of 16. Its final DEF is byte-equal to
+that of run 025, the candidate build (`make all gds final-report views` with
+the flow of commit 5ba2179) whose views and record 67c5c93 committed, and
+every sign-off figure equals run 025's. Later commits change no layout
+stage. The ECO rehearsal part of run 026 had not ended when this was
+written, and at 67c5c93 it carried the two faults that commit 5950e6e
+addresses (open items). Main holds release 1.1's design with the flow of
+release 1.2 (spare-cell clusters, the metal revision cells, the metal-only
+ECO rehearsal in `eco/`, the West capture registers on a clock branch of
+their own, the drop judged at the chip's bumps). Its `--release` run has not
+been made, so release 1.2 is not released.
 
 **Release 1.1 is the last release (commit 167f58a; Masbate-CFO release 1.0,
 Release 1.1).** Run 021 built it with one unbroken `make signoff THREADS=8`
@@ -51,7 +53,8 @@ again with corner views of the SRAM.
 ## Targets
 
 Run 025 figures come from its sign-off run, its final report
-(`reports/final_summary.txt`) and the project checks on its database.
+(`reports/final_summary.txt`) and the project checks on its database. Run
+026 reproduced them.
 
 | target | limit | release 1.1, run 021 | main, run 025 | source |
 |---|---|---|---|---|
@@ -72,7 +75,7 @@ Run 025 figures come from its sign-off run, its final report
 | port registers' skew (sign-off's limit) | 47.1 ps from the mean | met | dsp 28.6 ps at SS | sign-off `clocks` |
 | grant entry bound's slack over the mac and dsp leaf skews | at least 0 | not measured | 578.5 ps | `flow/measure_targets.tcl` (`entry_margin`) |
 | SLVT share of cells | at most 25% | 1.63% | 1.20% | `flow/measure_targets.tcl` |
-| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.39% fed at every M9 strap | fed at the bumps, VDD 1.38%, VSS 1.69% | sign-off `ir` |
+| static IR drop per rail, 3.5 mW per SRAM | 3% | 0.39% fed at every M9 strap | fed at the bumps, VDD 1.38%, VSS 1.69%; 0.28% and 0.41% fed at every M9 strap (run 026) | sign-off `ir` |
 | power, TT, workload run | none in the specification | 95.8 mW | 95.8 mW, of which *estimate:* SRAMs 52.3 mW | sign-off `power` |
 | slew | Liberty's 320 ps | met | met, 252.5 ps at most | sign-off `electrical` |
 | outline | die at most 46,183 um2 | die 244.350 x 189.000 um (46,182 um2), core 240.030 x 184.680 um | same | sign-off `goals` |
@@ -89,8 +92,8 @@ Run 025 figures come from its sign-off run, its final report
 
 ## Open items
 
-- Release 1.2 is not released: the unbroken `make signoff` of main and its
-  `--release` run are still to pass.
+- Release 1.2 is not released: the `--release` run is not made, and the
+  ECO rehearsal's sign-off fails (next item).
 - Metal-only ECO rehearsal on run 025's base: with its route held to M2 to
   M4 the `eco` variant's `frozen` check passes, but its sign-off fails
   `routing` on one M2 corner-spacing marker between the changed net
@@ -180,7 +183,9 @@ metal-only ECO rehearsal (`make eco-rehearsal`, into `build/masbate_cfo_eco/`)
 and signs it off as the `eco` variant (`signoff run signoff/masbate_cfo.toml
 -D variant=eco`) into `build/signoff/masbate_cfo_eco/`. Runs 018, 020 and 021
 took 5 h 07 min, 4 h 03 min and 4 h 14 min beside other runs without the
-strap-fed drop and the ECO, which add about 1 h 30 min. It runs outside CI.
+strap-fed drop and the ECO, which add about 1 h 30 min. Run 026 reached its
+sign-off verdict in 2 h 33 min and ended its project checks after
+2 h 56 min, beside other runs. It runs outside CI.
 
 The stages are make targets that rerun when the content of their inputs
 changes: `synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `repair`,
