@@ -192,12 +192,15 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/eco.stamp
 	$(ECO_SESSION) $(OPENROAD) -log $(ECO_DIR)/logs/route.log eco/route.tcl
 	python3 eco/splice.py $(ECO_DIR)/patched.def $(ECO_DIR)/routed_scratch.def $(ECO_DIR)/changed.txt $(ECO_DIR)/spliced.def
 	$(ECO_SESSION) $(OPENROAD) -log $(ECO_DIR)/logs/finish.log eco/finish.tcl
+	openroad -python -no_splash -exit eco/check_drc.py $(ECO_DIR) > $(ECO_DIR)/logs/check_drc.log 2>&1 \
+		|| { tail $(ECO_DIR)/logs/check_drc.log; exit 1; }
 	openroad -python -no_splash -exit eco/check_routes.py $(ECO_DIR)/final.def $(ECO_DIR)/changed.txt \
 		$(ECO_DIR)/reports/check_routes.txt > $(ECO_DIR)/logs/check_routes.log 2>&1 \
 		|| { tail $(ECO_DIR)/logs/check_routes.log; exit 1; }
 	python3 eco/compare.py $(ECO_BASE)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/touched.txt $(ECO_DIR)/reports/compare.txt
 	bash flow/gds.sh $(ECO_DIR)
-	{ cat $(ECO_DIR)/reports/compare.txt $(ECO_DIR)/reports/check_routes.txt; grep -h '^hold_wires:' $(ECO_DIR)/logs/hold_wires.log; \
+	{ cat $(ECO_DIR)/reports/compare.txt $(ECO_DIR)/reports/check_routes.txt $(ECO_DIR)/reports/check_drc.txt; \
+		grep -h '^hold_wires:' $(ECO_DIR)/logs/hold_wires.log; \
 		echo "run time $$(( $$(date +%s) - $$(cat $(ECO_DIR)/started) )) s"; } >> $(ECO_DIR)/reports/eco.txt
 	cat $(ECO_DIR)/reports/eco.txt
 

@@ -49,8 +49,8 @@ Steps
      - choice of nets and spares, the splice, and the patched DEF without
        the changed nets' wires
    * - ``hold_wires.py``
-     - scratch DEF in which every other net is special, its wires and vias
-       as special wiring
+     - scratch DEF in which every other net is special, with its wires,
+       vias and patches as routing blockages
    * - ``route.tcl``
      - global and detailed route of the changed nets in a scratch session
        from that DEF, on M2 to M4 alone, since the variant holds M5 and
@@ -59,6 +59,9 @@ Steps
      - the routed nets' wiring into the patched DEF
    * - ``finish.tcl``
      - a fresh database from the spliced DEF, dont_touch marks set again
+   * - ``check_drc.py``
+     - the router's checker on that database, in a box 3 um around each
+       changed net; a marker that names a changed net fails the target
    * - ``check_routes.py``
      - opens and shorts of the changed nets, from their shapes, pins and
        the shapes around them
@@ -71,8 +74,13 @@ Steps
 The detailed router cannot route a few nets on the routed database. It
 moves neighbours and the clock trunks, and on run 017's ECO database it
 stopped on signal 11 (Closure runs, ECO route trials). In a session read
-from a DEF in which every other net is special, the routers take those
-wires as fixed shapes and route only the regular nets.
+from a DEF in which every other net is special, the routers route only the
+regular nets. The held wiring goes into that DEF as blockages and not as
+special wires, because the router's checker skips its corner-spacing and
+end-of-line keep-out rules between a regular wire and a special one, while
+it judges a blockage as it judges a regular wire. The checker runs again on
+the ECO's database, where the held nets are regular, so that a rule the
+scratch session misses still stops the target.
 
 Choice of nets and spares
 -------------------------

@@ -28,10 +28,18 @@ with open(changed_list) as stream:
 patches = read_patches(patched_def)
 
 # HELD NETS
-# Every routed net that the change leaves alone becomes a special net whose shapes are special wires,
-# so that the router takes them as fixed. Unrouted nets outside the change become special too, or the
-# router would route them.
+# Every routed net that the change leaves alone becomes a special net without wires, and its wires,
+# vias and patches become blockages on their layers, so that the router takes them as fixed. As special
+# wires they would be fixed too, but the router's checker skips its corner spacing and end-of-line
+# keep-out rules against special wires, and judges blockages as it judges a regular wire. Unrouted
+# nets outside the change become special too, or the router would route them.
 counts = dict(held=0, unrouted=0, changed=0, segments=0, vias=0, patches=0)
+
+
+def block_out(layer, x1, y1, x2, y2):
+    odb.dbObstruction_create(block, layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
 for net in block.getNets():
     if net.isSpecial():
         continue
@@ -43,7 +51,6 @@ for net in block.getNets():
         counts["changed"] += 1
         continue
     if wire is not None:
-        special_wire = odb.dbSWire_create(net, "ROUTED")
         paths = odb.dbWirePathItr()
         path = odb.dbWirePath()
         path_shape = odb.dbWirePathShape()
@@ -54,14 +61,15 @@ for net in block.getNets():
                 if shape.isVia():
                     x, y = shape.getViaXY()
                     via = shape.getTechVia() or shape.getVia()
-                    odb.dbSBox_create(special_wire, via, x, y, "NONE")
+                    for item in via.getBoxes():
+                        block_out(item.getTechLayer(), item.xMin() + x, item.yMin() + y,
+                                  item.xMax() + x, item.yMax() + y)
                     counts["vias"] += 1
                 else:
-                    odb.dbSBox_create(special_wire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                      shape.xMax(), shape.yMax(), "NONE")
+                    block_out(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
                     counts["segments"] += 1
         for layer, x1, y1, x2, y2 in patches.pop(name.replace("\\", ""), []):
-            odb.dbSBox_create(special_wire, layers.findLayer(layer), x1, y1, x2, y2, "NONE")
+            block_out(layers.findLayer(layer), x1, y1, x2, y2)
             counts["patches"] += 1
         odb.dbWire_destroy(wire)
         counts["held"] += 1

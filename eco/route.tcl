@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow backend.tcl]
 
-# A scratch session on the DEF whose held nets are special wires. The routers take those as fixed
-# shapes and route only the regular nets, which are the changed ones. Read from the database instead
-# of the DEF, the detailed router crashes.
+# A scratch session on the DEF whose held nets are special and whose held wiring is blockages. The
+# routers take those as fixed shapes and route only the regular nets, which are the changed ones. Read
+# from the database instead of the DEF, the detailed router crashes.
 set eco_dir [file normalize $::env(ECO_DIR)]
 set_thread_count $threads
 read_kit_lefs
