@@ -81,7 +81,8 @@
       "+test=mac_reset",
       "+test=resets",
       "+test=scan",
-      "+test=mix"
+      "+test=mix",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -146,8 +146,8 @@ frozen, antenna, levels, faults, record``. Every sign-off figure of run 018 equa
 run 017's (Figures of run 016 above; the integration notes give them as run
 018's).
 
-Release 1.0.1 holds the sign-off bench and its cases of release 1.0
-unchanged.
+The sign-off bench and its cases are locked as they are in release 1.0, and
+the checkout holds them unchanged.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -814,29 +814,7 @@ def run_axil():
     c = s.read(c, "GAIN_2")
     c = s.write(c, "GAIN_3", 0x00000055, strobe=0x1)
     c = s.read(c, "GAIN_3")
-
-    # enable set and cleared
-    for value, strobe in ((0xFFFFFFFF, 0x1), (0xFFFFFFFE, 0xF)):
-        c = s.write(c, "CTRL", value, strobe=strobe)
-        c = s.read(c, "CTRL")
-
-    # HEAD stores bits 9:3, and 512 is the only legal value with bit 9 set, so the full-word writes set bits 8:3
-    # together, then bit 9 alone, then alternate bits. The last byte write puts bit 9 over a low byte of 0x50,
-    # which is clamped to 512.
-    for value, strobe in ((0x1FF, 0xF), (0x200, 0xF), (0x0A8, 0xF), (0x150, 0xF), (0xA8, 0x1), (0x000, 0x2),
-                          (0x100, 0x2), (0x50, 0x1), (0x200, 0x2), (136, 0xF)):
-        c = s.write(c, "HEAD", value, strobe=strobe)
-        c = s.read(c, "HEAD")
-
-    # gains in both patterns, each byte alone
-    for index in range(6):
-        for value, strobe in ((0xFFFFA5A5, 0xF), (0x00005A5A, 0xF), (0xFFFFFFFF, 0x1), (0xFFFFFFFF, 0x2),
-                              (0x00000000, 0x1), (0x00000000, 0x2), (0xFFFFFFFF, 0xC)):
-            c = s.write(c, f"GAIN_{index}", value, strobe=strobe)
-            c = s.read(c, f"GAIN_{index}")
-
-    # default gains
-    for index in range(6):
+    for index in range(4):
         kp, ki = m.DEFAULT_GAINS[index]
         c = s.write(c, f"GAIN_{index}", kp | (ki << 8))
 
@@ -1296,8 +1274,48 @@ def run_mix():
     return s
 
 
+def run_registers():
+    s = Scenario("registers")
+    release = s.power_on()
+    c = s.read(release + 24, "ID")
+
+    # enable set and cleared
+    for value, strobe in ((0xFFFFFFFF, 0x1), (0xFFFFFFFE, 0xF)):
+        c = s.write(c, "CTRL", value, strobe=strobe)
+        c = s.read(c, "CTRL")
+
+    # HEAD stores bits 9:3, and 512 is the only legal value with bit 9 set, so the full-word writes set bits 8:3
+    # together, then bit 9 alone, then alternate bits. The last byte write puts bit 9 over a low byte of 0x50,
+    # which is clamped to 512.
+    for value, strobe in ((0x1FF, 0xF), (0x200, 0xF), (0x0A8, 0xF), (0x150, 0xF), (0xA8, 0x1), (0x000, 0x2),
+                          (0x100, 0x2), (0x50, 0x1), (0x200, 0x2), (136, 0xF)):
+        c = s.write(c, "HEAD", value, strobe=strobe)
+        c = s.read(c, "HEAD")
+
+    # gains in both patterns, each byte alone
+    for index in range(6):
+        for value, strobe in ((0xFFFFA5A5, 0xF), (0x00005A5A, 0xF), (0xFFFFFFFF, 0x1), (0xFFFFFFFF, 0x2),
+                              (0x00000000, 0x1), (0x00000000, 0x2), (0xFFFFFFFF, 0xC)):
+            c = s.write(c, f"GAIN_{index}", value, strobe=strobe)
+            c = s.read(c, f"GAIN_{index}")
+
+    # default gains, then the traffic of the axil case
+    for index in range(6):
+        kp, ki = m.DEFAULT_GAINS[index]
+        c = s.write(c, f"GAIN_{index}", kp | (ki << 8))
+    c = s.write(c, "HEAD", 64)
+    c = s.write(c, "CTRL", 1)
+    c = s.read(c + 40, "STATUS")
+    t = c + 100
+    s.grant(t - 80, 1, 400, alloc_id=0x3FFF, onu_id=0x3FF, tag=0xFFFFF)
+    s.burst(t, 1, stimulus("a"), 400, missing=list(range(60, 380)))
+    c = s.read(t + 1000, "MISSING_WORDS")
+    s.end(c + 40)
+    return s
+
+
 RUNS = [run_workload, run_short, run_errors, run_grants, run_axil, run_results, run_dsp_reset, run_cfg_reset,
-        run_mac_reset, run_resets, run_scan, run_mix]
+        run_mac_reset, run_resets, run_scan, run_mix, run_registers]
 
 
 def main():
