@@ -81,8 +81,7 @@
       "+test=mac_reset",
       "+test=resets",
       "+test=scan",
-      "+test=mix",
-      "+test=registers"
+      "+test=mix"
     ]
   },
   "spec": "doc/specification.rst",

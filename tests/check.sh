@@ -61,6 +61,8 @@ step cases_current cases_current
 step nco_loop_latency bash tests/run_loop_engine.sh
 step four_state_reset bash tests/run_reset_xcheck.sh
 step four_state_reset_catches_fault fails bash tests/run_reset_xcheck.sh --fault
+step register_readback bash tests/run_registers.sh
+step register_readback_catches_fault fails bash tests/run_registers.sh --fault
 step scan_select_proof bash tests/prove_scan_select.sh
 step scan_select_proof_catches_fault fails bash tests/prove_scan_select.sh --fault
 step scan_capture_proof bash tests/prove_scan_select.sh --pin D

@@ -106,6 +106,8 @@ step views_catch_spoiled fails env BUILD_DIR="$build" THREADS="$threads" bash te
 # RTL
 step four_state_reset bash tests/run_reset_xcheck.sh
 step four_state_reset_catches_fault fails bash tests/run_reset_xcheck.sh --fault
+step register_readback bash tests/run_registers.sh
+step register_readback_catches_fault fails bash tests/run_registers.sh --fault
 step nco_loop_latency bash tests/run_loop_engine.sh
 
 echo "project checks: $passed passed, $failed failed"

@@ -157,7 +157,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's self-test, checks that the committed cases are the
 generator's, measures the NCO loop, runs the four-state reset simulation and
-shows it failing on a planted fault, proves that SI cannot reach a scan flop
+shows it failing on a planted fault, runs the register read-back case and
+shows it failing with bit 7 of `ki` left unwritten, proves that SI cannot reach a scan flop
 with SE at 0 (and shows the proof failing with SE at 1), runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement
 with its constraint, macro, supply and floorplan checks (the floorplan check
@@ -167,11 +168,21 @@ cell in the keep-out), stitches the chains on the globally
 placed database and flushes them in simulation, and runs `signoff run
 --early` on the stitched database.
 
+The register read-back case (`tests/cases/registers.hex`, from the case
+generator) sets and clears every stored bit of `CTRL`, `HEAD` and `GAIN_0`
+to `GAIN_5` and reads each back. `tests/run_registers.sh` runs it through
+the sign-off testbench on the RTL in Verilator, with the kit's SRAM model and
+zero-delay models of the seven kit cells that the RTL's wrappers hold. It
+is not in the sign-off bench's run list, because sign-off allows at most 12
+runs and the 12 locked cases fill them, so sign-off's `mutants` check does
+not use it.
+
     make signoff
 
 rebuilds every stage from the committed files to GDS and then runs `signoff
 run signoff/masbate_cfo.toml` and the project checks (`tests/project_checks.sh`:
 scan shift simulation and four-state reset simulation on the final netlist,
+the register read-back case on the RTL,
 the target measurement, the routed slew of the scan_en tree and of every net
 above 64 loads, the hold cells by class, and each check's failure on a bad
 input). Beside the project checks it judges the drop fed at every M9 supply
