@@ -667,8 +667,9 @@ The fix goes into ``eco/`` as an edit script in place of
 make applies to a copy of the RTL. The edit clears dont_touch on the spares
 it takes, reconnects them, and writes the patched DEF and the list of
 changed nets. ``make eco-rehearsal`` then routes only those nets, in a
-scratch session in which every other net is held as special wiring, checks
-the router's violations, opens and shorts, and that all other wiring,
+scratch session in which every other net's wiring is held as routing
+blockages, runs the router's checker again around the changed nets on the
+ECO's database, checks opens and shorts, and that all other wiring,
 placement and supply are identical to the base, and writes the ECO's
 database, netlist and GDS under ``build/masbate_cfo_eco/``. It is signed
 off with ``signoff run signoff/masbate_cfo.toml -D variant=eco``, whose

@@ -108,11 +108,13 @@ Records
 
 ``build/masbate_cfo_eco/reports/eco.txt`` holds the choices and their
 slacks, the spares used, the nets routed and removed, the changed layers,
-the opens and shorts check, the run time and, after ``make signoff``, the
-verdict line. ``reports/compare.txt`` holds the comparison with the base.
+the opens and shorts check, the router checker's result, the run time and,
+after ``make signoff``, the verdict line. ``reports/compare.txt`` holds the
+comparison with the base, and ``reports/check_drc_NET.rpt`` the checker's
+markers in each changed net's box.
 
 The ``eco`` variant's rows in the run table (``masbate_cfo-eco``) are
-those of the rehearsal on run 025.
+those of the rehearsal on run 025 with the held wiring as blockages.
 
 Rehearsal on run 022
 --------------------
@@ -187,19 +189,49 @@ and sign-off's ``frozen`` check failed on one new via up to M5::
     fail layer/V4: 1 changes: _017486_ (VIA45 new at 119.82 178.332)
 
 ``route.tcl`` now routes on M2 to M4 alone. The rehearsal then changed M1
-to M4 and V1 to V3 only, in 834 s on 4 threads, and ``frozen`` passed 18 of
-18. Sign-off of the variant still failed one check:
+to M4 and V1 to V3 only, and ``frozen`` passed 18 of 18, but sign-off of
+the variant failed one check:
 
 .. code-block:: text
 
    FAIL  routing      4 of 5 items passed, 1437 s
            fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: _000112_ and _016375_ at 119.292 88.893 um
-   SIGNOFF FAIL masbate_cfo-eco (not signed off): 28 passed; failed: routing; not applicable: antenna, rebuilt, levels, faults, record
 
-The scratch router reported no violation. It takes the held nets as
-special wires and presumably does not judge the M2 corner spacing between a
-regular wire and a special one, which was not confirmed. The miss stands
-open: the changed net
-``_000112_`` runs within the corner spacing of the held net ``_016375_``.
-That run was made with ``--record``, which wrote the variant's rows.
+The scratch session then held the other nets' wiring as special wires. A
+router patch of ``_000112_`` (a short M2 rectangle that the router adds for
+minimum area) began 3 nm to the right of and 18 nm above a corner of the
+held net ``_016375_``, 18.2 nm apart against the 20 nm of the M2
+corner-spacing rule. The router's checker skips that rule and the
+end-of-line keep-out rules between a regular wire and a special one: run
+over the same box in the scratch session it reported nothing, and on a
+small routed block it reported corner spacing, metal spacing and
+end-of-line keep-out against a probe wire drawn as a regular wire or as a
+blockage, but metal spacing alone against the same wire drawn as a special
+wire.
 
+``hold_wires.py`` therefore writes the held wiring as blockages, and
+``check_drc.py`` runs the checker on the ECO's database around each changed
+net. On a database spliced from the old scratch route the check fails with
+sign-off's marker::
+
+    marker: Corner Spacing on M2 at 119.2910 88.8840 119.2940 88.9020 um: _000112_ and _016375_
+    router's checker: 1 markers on changed nets, 34 that name no changed net, in 12 boxes
+
+With the blockages the same nets and spares route clean at the first try.
+The patch of ``_000112_`` now reaches 6 nm past that corner, so the two
+shapes run side by side at the 18 nm spacing::
+
+    held nets 112812, identical 112812, differing 0
+    changed layers M1 M2 M3 M4 V1 V2 V3
+    275380 shapes of nets, pins and obstructions near the changed nets, 0 shorts
+    router's checker: 0 markers on changed nets, 34 that name no changed net, in 12 boxes
+
+The 34 markers that name no changed net are the same with either route.
+They lie between shapes that the base holds too, where sign-off's
+``routing`` check of the base finds none, and this check does not judge
+them. The rehearsal took 799 s on 8 threads, and the result was the same
+on 4. Sign-off of the variant with ``--record`` (8 threads, 22 minutes to the
+verdict) passed ``routing`` 5 of 5 and ``frozen`` 18 of 18, wrote the
+variant's rows in the run table, and ended::
+
+    SIGNOFF PASS masbate_cfo-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

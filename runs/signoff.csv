@@ -28,4 +28,4 @@ masbate_cfo-eco,power_mw,95.7964
 masbate_cfo-eco,setup_slack_ns,0.02962
 masbate_cfo-eco,synth_cells,108183
 masbate_cfo-eco,timed_endpoints,26383
-masbate_cfo-eco,wire_length_um,462567
+masbate_cfo-eco,wire_length_um,462566
