@@ -419,11 +419,14 @@ database gave
 - Metal revision: ``ID`` [7:0] from tie-cell pairs, 0x01 (Masbate-CFO
   specification, Metal revision).
 - Metal-only ECO: a rehearsal in ``eco/`` that routes only the changed nets
-  with every other wire held, signed off as the ``eco`` variant with
-  ``frozen`` judged. On run 025's database it changed 12 nets on M1 to M4
-  and held the other 112,812 identical, and ``frozen`` passed, but the
-  variant's sign-off fails ``routing`` on one M2 corner-spacing marker that
-  the scratch router did not report (eco notes, Rehearsal on run 025).
+  against every other net's wiring held as blockages, checks them with the
+  router's checker on its own database, and is signed off as the ``eco``
+  variant with ``frozen`` judged. On run 025's database it changes 12 nets
+  on M1 to M4 and holds the other 112,812 identical, and the variant's
+  sign-off passes (eco notes, Rehearsal on run 025).
+- Register read-back: a case of the bench's own format that sets and clears
+  every stored bit of the RW registers, run by ``tests/run_registers.sh``
+  beside the locked bench.
 - Ports hold class: the West capture registers on a branch of their own
   ahead of the dsp mean, and in ``shift`` the cfg leaves levelled with the
   scan reference (Masbate-CFO specification, Clock trees). The ports class
@@ -440,5 +443,9 @@ Run 026, one unbroken ``make signoff`` of commit 67c5c93 from an empty
 build folder, gave
 ``SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults``
 with the project checks 16 of 16 and a final DEF byte-equal to run 025's
-(Closure runs, Run 026). The ECO rehearsal's sign-off fails and the
-``--release`` run is not made, so release 1.2 is not released.
+(Closure runs, Run 026). Run 027 rebuilt that layout and ran ``make
+signoff`` at commit 5ae9231 in its build folder: the block and the ECO
+variant both gave ``SIGNOFF PASS``, with the project checks 18 of 18
+(Closure runs, Run 027). No unbroken ``make signoff`` of that commit from a
+clean checkout and no ``--release`` run have been made, so release 1.2 is
+not released.

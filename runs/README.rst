@@ -284,6 +284,16 @@ hold over both modes and all corners).
      - 0
      - 14,379
      - 112,726
+   * - 027
+     - commit e59fda7's layout stages, empty build folder; ECO and register read-back of commits 4692e27 to 5ae9231
+     - ``make`` to the views, ECO rehearsal and its ``--record``, then ``make signoff`` at 5ae9231 in that folder
+     - +29.6
+     - 0
+     - +4.2 (shift, FF)
+     - 0
+     - 0
+     - 14,379
+     - 112,726
 
 Records: 001 to 004 in ``placement.rst``, 005 to 007 in ``clock_tree.rst``,
-008 in ``second_pass.rst``, 009 to 026, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 025, recorded with ``signoff run --record``.
+008 in ``second_pass.rst``, 009 to 027, the ECO stage and its route trials in ``closure.rst``. ``signoff.csv`` holds the figures of run 025 and, under ``masbate_cfo-eco``, those of run 027's ECO rehearsal, recorded with ``signoff run --record``.

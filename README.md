@@ -14,22 +14,24 @@ The picture is the routed design of run 025 on main: eight SRAMs along the
 south edge in back-to-back pairs, the monitor keep-out north of centre,
 signal routing on M2 to M7.
 
-**Main: SIGNOFF PASS in an unbroken `make signoff` (run 026, commit
-67c5c93); not released.** Run 026 is one `make signoff THREADS=8` on a clean
-clone of commit 67c5c93 with an empty build folder and the locked limits
-beside it. Its sign-off gave
+**Main: SIGNOFF PASS for the block and for its metal-only ECO rehearsal
+(run 027, commit 5ae9231); not released.** Run 027 rebuilt the base from an
+empty build folder (`make all gds final-report views THREADS=8`, whose
+layout stages are run 025's) and then ran `make signoff THREADS=8` at commit
+5ae9231 in that build folder, where every stage was up to date. Its
+sign-off gave
 `SIGNOFF PASS masbate_cfo: 30 passed; not applicable: frozen, antenna, levels, faults`,
-with `rebuilt` and `record` judged, and the project checks
-(`tests/project_checks.sh`) passed 16 of 16. Its final DEF is byte-equal to
-that of run 025, the candidate build (`make all gds final-report views` with
-the flow of commit 5ba2179) whose views and record 67c5c93 committed, and
-every sign-off figure equals run 025's. Later commits change no layout
-stage. The ECO rehearsal part of run 026 had not ended when this was
-written, and at 67c5c93 it carried the two faults that commit 5950e6e
-addresses (open items). Main holds release 1.1's design with the flow of
+with `rebuilt` and `record` judged, the project checks
+(`tests/project_checks.sh`) passed 18 of 18, and the ECO rehearsal's
+sign-off gave
+`SIGNOFF PASS masbate_cfo-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`. Every sign-off figure equals run 025's,
+the candidate build whose views and record commit 67c5c93 holds; run 026,
+one unbroken `make signoff` of that commit on a clean clone, reproduced its
+final DEF byte for byte. Main holds release 1.1's design with the flow of
 release 1.2 (spare-cell clusters, the metal revision cells, the metal-only
 ECO rehearsal in `eco/`, the West capture registers on a clock branch of
-their own, the drop judged at the chip's bumps). Its `--release` run has not
+their own, the drop judged at the chip's bumps). No unbroken `make signoff`
+of the present commit from a clean checkout and no `--release` run have
 been made, so release 1.2 is not released.
 
 **Release 1.1 is the last release (commit 167f58a; Masbate-CFO release 1.0,
@@ -54,7 +56,7 @@ again with corner views of the SRAM.
 
 Run 025 figures come from its sign-off run, its final report
 (`reports/final_summary.txt`) and the project checks on its database. Run
-026 reproduced them.
+026 and run 027 reproduced them.
 
 | target | limit | release 1.1, run 021 | main, run 025 | source |
 |---|---|---|---|---|
@@ -92,12 +94,21 @@ Run 025 figures come from its sign-off run, its final report
 
 ## Open items
 
-- Release 1.2 is not released: the `--release` run is not made, and the
-  ECO rehearsal's sign-off fails (next item).
-- Metal-only ECO rehearsal on run 025's base: with its route held to M2 to
-  M4 the `eco` variant's `frozen` check passes, but its sign-off fails
-  `routing` on one M2 corner-spacing marker between the changed net
-  `_000112_` and the held net `_016375_` (eco notes, Rehearsal on run 025).
+- Release 1.2 is not released: an unbroken `make signoff` of the present
+  commit from a clean checkout and the `--release` run are not made.
+- Bench stimulus leaves some register bits untested: no burst runs with a
+  gain of 128 or more, the counters other than `MISSING_WORDS` never pass
+  0x3D, the result sequence number never passes 31 or wraps, and some
+  descriptor bits of `RESULT_GRANT_LO` and `RESULT_GRANT_HI` and bits 15
+  and 19:17 of `RESULT_ERROR` never read as 1. A stuck bit there would go
+  unseen. `GAIN_2` to `GAIN_5` read 0 at two engines, so their storage is
+  exercised only by a build with more engines.
+- The register read-back case runs outside the sign-off bench (Building and
+  testing), so sign-off's `mutants` check does not use it.
+- The ECO's own router check (`eco/check_drc.py`) judges only markers that
+  name a changed net. It reports 34 more markers in its boxes, between
+  shapes that the base holds too, where sign-off's `routing` check of the
+  base finds none; they were not traced.
 - SRAM pins and SRAM power: estimates on the typical-only view (above),
   until corner views of the macro exist.
 - The grant FIFO's entries cross from mac_clk to dsp_clk under the scheme
